@@ -1,0 +1,19 @@
+module vrx_ram_256x64 (
+  input         clock,
+  input         enable,
+  input         write,
+  input  [7:0]  address,
+  input  [63:0] write_data,
+  output [63:0] read_data
+);
+
+  fakeram_256x64 u_macro (
+    .clk     (clock),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule

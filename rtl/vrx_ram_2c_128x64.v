@@ -1,0 +1,25 @@
+module vrx_ram_2c_128x64 (
+  input         write_clock,
+  input         write_enable,
+  input  [6:0]  write_address,
+  input  [63:0] write_data,
+  input  [63:0] write_mask,
+  input         read_clock,
+  input         read_enable,
+  input  [6:0]  read_address,
+  output [63:0] read_data
+);
+
+  fakeregfile_128x64 u_macro (
+    .wclk      (write_clock),
+    .wen_in    (write_enable),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data),
+    .wmask_in  (write_mask),
+    .rclk      (read_clock),
+    .ren_in    (read_enable),
+    .raddr_in  (read_address),
+    .rdata_out (read_data)
+  );
+
+endmodule
