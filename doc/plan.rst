@@ -1,0 +1,1185 @@
+===============================
+Atsugi-VRX design specification
+===============================
+
+Atsugi-VRX receives up to 128 SMPTE ST 2110-20 video flows from two 100GbE
+MACs and writes their video rows into mosaic tiles of the frame store of
+the compositor. It is one hardened block on ASAP7 (level ``vrx``, top module
+``vrx_top``) with 46 SRAM macros and about 80,000 placed cells, and its core
+runs at 1.475 GHz. This document specifies the units, memories, clocks,
+resets, floorplan and power grid, and derives the main sizes and margins.
+What is seen at the ports and registers is specified in the Atsugi-VRX
+interface specification.
+
+Data flow
+=========
+
+Each MAC port delivers Ethernet frames as a 512-bit AXI4-Stream at
+``mac_clk``. An asynchronous FIFO per port carries the beats into the core
+clock domain, where the parser of that port checks the Ethernet, IPv4, UDP, RTP
+and ST 2110-20 headers. The parser produces one header record per frame,
+released with the last beat of the frame, and one payload segment for each
+sample row header (SRD) of the frame.
+
+The header path and the payload path run side by side:
+
+* Header records of both ports are merged by the flow lookup, which hashes the
+  multicast group and UDP port into three buckets of the flow table and names
+  the flow. The context engine then reads the context of the flow, updates it
+  once for all rows of the frame, and issues a verdict for each port in frame
+  order. The verdict holds the destination address and write length of each
+  row.
+* Payload slices of both ports pass through a shared lane engine, which
+  realigns each segment to byte 0. The writer of each port packs the bytes into
+  32-byte page words, takes pages from the allocator, writes the pool and
+  records the pages of each segment. The payload is written without waiting
+  for the header path.
+
+Each writer joins its segment records with the verdicts of its port (checked
+by an 8-bit frame tag) into jobs. The tile writer walks the pages of a job,
+repacks the pixel groups into the frame-store format, splits the row into
+AXI4 bursts and passes them through a FIFO into ``fab_clk``, where the AXI4
+master writes them. Pages are returned to the free list as they are read.
+Dropped rows become jobs that only free their pages.
+
+The APB slave at ``apb_clk`` reaches the registers, the flow table and the
+contexts through a request and acknowledge crossing into the core domain.
+
+Units
+=====
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 10 42 14 16
+
+   * - Unit (module)
+     - Clocks
+     - Function
+     - Memories
+     - Cells (estimate)
+   * - ``vrx_ingest`` x2
+     - mac, core
+     - Input register, 64-deep asynchronous FIFO of 576-bit words, Gray
+       pointers, port enable at frame boundaries
+     - 9 x 64x64 each
+     - 4,000 each
+   * - ``vrx_parser`` x2
+     - core
+     - Two-beat header window, header checks, up to three SRDs, header
+       record and payload slices
+     - none
+     - 4,000 each
+   * - ``vrx_flow_lookup``
+     - core
+     - Round-robin merge of the header records, three hashes and bucket
+       reads, key compare, table access slot
+     - 1 x 256x64
+     - 3,000
+   * - ``vrx_context``
+     - core
+     - Read-modify-write in four-cycle slots, sequence and position checks,
+       tile addresses and clipping, geometry and read commands, verdicts
+     - 4 x 128x64
+     - 6,000
+   * - ``vrx_lanes``
+     - core
+     - ``LANES`` lanes of 64 bits shared by both ports, byte realignment of
+       each segment
+     - none
+     - 3,000 a lane
+   * - ``vrx_writer`` x2
+     - core
+     - Page words, page allocation, next-pointer entries, segment records,
+       join with verdicts into jobs
+     - none
+     - 3,000 each
+   * - ``vrx_page_alloc``
+     - core
+     - Free-page FIFO with a prefetched page for each writer, next-pointer
+       table
+     - 2 x 64x64
+     - 2,000
+   * - ``vrx_pool``
+     - core
+     - Bank arbiter, broadcast write buses, bank registers and clock gates,
+       AND-OR read merge
+     - 16 x 256x128
+     - 12,000
+   * - ``vrx_tile_writer``
+     - core, fab
+     - Job fetch, page walk, pixel repack, destination realignment, burst
+       split, tile FIFO, AXI4 master
+     - 5 x 64x64
+     - 10,000
+   * - ``vrx_regs``
+     - apb, core
+     - APB slave, request and acknowledge crossing, registers, commands,
+       counters
+     - none
+     - 4,000
+   * - ``vrx_clocks``
+     - all
+     - Test muxes, glitch-free core clock mux, reset synchronizers
+     - none
+     - 200
+   * - ``vrx_xing_reset``
+     - two
+     - Reset handshake of one crossing (one instance per crossing)
+     - none
+     - small
+
+With four lanes the estimate is 71,200 cells before placement, which hold
+and repair buffers bring near 80,000.
+
+Conventions
+-----------
+
+Every unit has ``clock`` (its domain clock, ungated) and ``reset_root`` (the
+synchronized root reset, active high). The unit registers ``reset_root`` once
+in a flop without reset and resets all its registers synchronously from that
+stage. A unit that gates its clock instantiates a ``vrx_clock_gate`` and takes
+``test_mode`` for the test enable of the gate. All handshakes are valid and
+ready, and a transfer takes place in a cycle where both are 1. Fields of up to
+three rows are packed with row *i* at bits ``[W*i+W-1:W*i]`` for a field of
+width *W*. SRAMs, clock gates and synchronizers are used only through their
+wrappers (``vrx_ram_2c_64x64``, ``vrx_ram_2c_128x64``,
+``vrx_ram_256x64``, ``vrx_ram_256x128``, ``vrx_clock_gate`` and ``vrx_sync``).
+
+Ingest
+------
+
+``vrx_ingest`` registers the AXI4-Stream inputs of the port and writes one FIFO
+word per beat. The core side reads the words in order and presents them as
+beats. The port enable is synchronized into ``mac_clk`` and applied at frame
+boundaries.
+
+.. list-table:: ``vrx_ingest #(PORT)``
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Interface
+     - Direction
+     - Fields
+   * - MAC stream (``mac_clock``, ``mac_reset_root``)
+     - in
+     - ``rx_tdata[511:0]``, ``rx_tkeep[63:0]``, ``rx_tlast``, ``rx_tuser``,
+       ``rx_tvalid``, ``rx_tready`` (out)
+   * - beats (``clock``, ``reset_root``)
+     - out
+     - ``beat_valid``, ``beat_ready`` (in), ``beat_data[511:0]``,
+       ``beat_count[6:0]`` (1 to 64), ``beat_last``, ``beat_error``
+   * - control
+     - in
+     - ``port_enable`` (core register bit), ``core_reset_root_async``,
+       ``test_mode``
+   * - status
+     - out
+     - ``idle`` (FIFO empty and no frame held on the core side)
+
+Parser
+------
+
+``vrx_parser`` looks at the first two beats of a frame, which hold all
+header bytes, and decides the format verdict there. It counts the bytes of the
+frame, checks the lengths and releases the header record with the last beat. A
+beat that holds parts of several segments gives one slice per segment, in
+order. A segment whose payload is missing still gets one slice, flagged empty.
+Each frame with a header record has exactly one segment per SRD.
+
+.. list-table:: ``vrx_parser #(PORT)``
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Interface
+     - Direction
+     - Fields
+   * - beats
+     - in
+     - as the beat output of the ingest
+   * - header record
+     - out
+     - ``hdr_valid``, ``hdr_ready`` (in), ``hdr_tag[7:0]`` (frame count of
+       the port), ``hdr_verdict[1:0]`` (0 ok, 1 error, 2 length),
+       ``hdr_group[31:0]``, ``hdr_udp_port[15:0]``, ``hdr_ext_seq[31:0]``,
+       ``hdr_marker``, ``hdr_rows[1:0]`` (1 to 3), ``hdr_row_length[47:0]``,
+       ``hdr_row_number[44:0]``, ``hdr_row_offset[44:0]``
+   * - payload slices
+     - out
+     - ``slice_valid``, ``slice_ready`` (in), ``slice_data[511:0]``,
+       ``slice_start[5:0]``, ``slice_count[6:0]`` (0 to 64),
+       ``slice_first``, ``slice_last``, ``slice_empty``,
+       ``slice_row[1:0]``, ``slice_tag[7:0]``
+   * - events
+     - out
+     - one-cycle pulses ``ev_frame``, ``ev_format_drop``,
+       ``ev_error_drop``, ``ev_length_drop``
+   * - status
+     - out
+     - ``idle``
+
+Lane engine
+-----------
+
+``vrx_lanes`` takes slices from both parsers, alternating between the ports
+at segment boundaries, and moves a segment whole before it switches port. It
+shifts the bytes so that byte 0 of the segment is byte 0 of a chunk and
+sends each chunk to the writer of the port of the segment. The lane count
+``LANES`` is the sizing parameter of the block (3 to 6, default 4).
+
+.. list-table:: ``vrx_lanes #(LANES)``
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Interface
+     - Direction
+     - Fields
+   * - slices of port 0 and 1
+     - in
+     - ``slice0_*`` and ``slice1_*``, fields as the slice output of the parser
+   * - chunks
+     - out
+     - ``chunk_valid[1:0]`` (one-hot by port), ``chunk_ready[1:0]`` (in),
+       ``chunk_data[LANES*64-1:0]``, ``chunk_count[5:0]`` (1 to
+       ``LANES*8``, 0 only when empty), ``chunk_first``, ``chunk_last``,
+       ``chunk_empty``, ``chunk_row[1:0]``, ``chunk_tag[7:0]``
+   * - status
+     - out
+     - ``idle``
+
+Writer
+------
+
+``vrx_writer`` packs chunks into 32-byte page words. It pops a free page at
+the start of each segment and after every eight words, writes word *w* of
+page *p* to bank *w*, row *p*, and writes one next-pointer entry per page.
+Each finished segment leaves a record (tag, row, first page, byte length).
+The writer joins the records with the verdicts of its port in frame order
+and checks the tags, and a mismatch is a design error caught by an
+assertion. A row that is dropped or clipped to zero becomes a job with
+``drop`` set.
+
+.. list-table:: ``vrx_writer #(PORT)``
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Interface
+     - Direction
+     - Fields
+   * - chunks
+     - in
+     - ``chunk_valid``, ``chunk_ready`` (out), ``chunk_data[383:0]`` (six
+       lanes wide, lanes above ``LANES`` tied to zero by the top), other
+       fields as the output of the lane engine
+   * - page pop
+     - in
+     - ``alloc_valid``, ``alloc_page[7:0]``, ``alloc_ready`` (out)
+   * - next-pointer write
+     - out
+     - ``next_valid``, ``next_ready`` (in), ``next_page[7:0]``,
+       ``next_entry[15:0]`` (next page, byte count minus one)
+   * - pool write
+     - out
+     - ``pool_valid``, ``pool_ready`` (in), ``pool_bank[2:0]``,
+       ``pool_row[7:0]``, ``pool_data[255:0]``
+   * - verdict
+     - in
+     - ``verdict_valid``, ``verdict_ready`` (out), ``verdict_tag[7:0]``,
+       ``verdict_rows[1:0]``, ``verdict_write_bytes[47:0]``,
+       ``verdict_address[95:0]``
+   * - job
+     - out
+     - ``job_valid``, ``job_ready`` (in), ``job_drop``,
+       ``job_first_page[7:0]``, ``job_length[15:0]`` (segment bytes in the
+       pool, 0 when no page), ``job_address[31:0]``,
+       ``job_write_bytes[15:0]``
+   * - events
+     - out
+     - ``ev_pool_stall`` (one pulse per cycle of waiting for a page), ``idle``
+
+Page allocator
+--------------
+
+``vrx_page_alloc`` keeps the free list and the next-pointer table. Each
+writer has a prefetched page, and both can pop in one cycle. The tile writer
+pushes freed pages and reads next-pointer entries. After reset the free list
+is filled with pages 0 to 255 and ``init_done`` rises.
+
+.. list-table:: ``vrx_page_alloc``
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Interface
+     - Direction
+     - Fields
+   * - pop, writer 0 and 1
+     - out
+     - ``alloc0_valid``, ``alloc0_page[7:0]``, ``alloc0_ready`` (in), and
+       ``alloc1_*``
+   * - next write, writer 0 and 1
+     - in
+     - ``next0_valid``, ``next0_ready`` (out), ``next0_page[7:0]``,
+       ``next0_entry[15:0]``, and ``next1_*``
+   * - next read
+     - in
+     - ``next_read_valid``, ``next_read_ready`` (out),
+       ``next_read_page[7:0]``, and out ``next_read_data_valid``,
+       ``next_read_entry[15:0]`` a fixed number of cycles later, in request
+       order
+   * - free push
+     - in
+     - ``free_valid``, ``free_ready`` (out), ``free_page[7:0]``
+   * - status
+     - out
+     - ``init_done``, ``idle`` (all 256 pages free)
+
+Pool
+----
+
+``vrx_pool`` holds the 64 KiB page pool in eight banks. Each bank is a pair
+of ``vrx_ram_256x128`` macros that together store one 256-bit word a row. The
+arbiter in the middle of the strip grants each bank at most one access a cycle,
+round robin among the requestors that want it. Each writer drives one write bus
+that runs along the strip, and the tile writer drives the read address. The
+granted request is registered in the middle and again in the registers of the
+bank at the end of the strip. Read data is ANDed with the read select of each
+bank, ORed over the four banks of that end, registered there and registered
+again in the middle. A read therefore returns five core cycles after its grant,
+in request order. The clock gate of a bank opens only for an access and during
+reset.
+
+.. list-table:: ``vrx_pool``
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Interface
+     - Direction
+     - Fields
+   * - write 0 and 1
+     - in
+     - ``write0_valid``, ``write0_ready`` (out), ``write0_bank[2:0]``,
+       ``write0_row[7:0]``, ``write0_data[255:0]``, and ``write1_*``
+   * - read
+     - in
+     - ``read_valid``, ``read_ready`` (out), ``read_bank[2:0]``,
+       ``read_row[7:0]``, and out ``read_data_valid``, ``read_data[255:0]``
+
+Flow lookup
+-----------
+
+``vrx_flow_lookup`` takes the header records of both ports in turn. It
+works in slots of four core cycles. The first three cycles read buckets
+``h0``, ``h1`` and ``h2`` of one record, and the fourth serves one table
+access from the registers or, after reset, one step of the table clear. The
+key compare names the flow, and the record goes on to the context engine
+with its hit flag.
+
+.. list-table:: ``vrx_flow_lookup``
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Interface
+     - Direction
+     - Fields
+   * - header records of port 0 and 1
+     - in
+     - ``hdr0_*`` and ``hdr1_*``, fields as the header output of the parser
+   * - lookup result
+     - out
+     - ``look_valid``, ``look_ready`` (in), ``look_port``, ``look_hit``,
+       ``look_flow[6:0]``, ``look_tag[7:0]``, ``look_verdict[1:0]``,
+       ``look_ext_seq[31:0]``, ``look_marker``, ``look_rows[1:0]``,
+       ``look_row_length[47:0]``, ``look_row_number[44:0]``,
+       ``look_row_offset[44:0]``
+   * - table access
+     - in
+     - ``table_req_valid``, ``table_req_ready`` (out), ``table_req_write``,
+       ``table_req_bucket[7:0]``, ``table_req_data[63:0]``, and out
+       ``table_resp_valid``, ``table_resp_data[63:0]`` (one response for a
+       read or a write)
+   * - status
+     - out
+     - ``init_done``
+
+Context engine
+--------------
+
+``vrx_context`` owns all write ports of the context macros. It starts one
+operation every four cycles, either a lookup result or a command from the
+registers, and a pending command goes ahead of waiting lookup results. It
+applies the update rules of the interface specification, computes the
+destination address and write length of each row, and sends the verdict to
+the writer of the port of the frame. The row multiply of the tile address lies
+outside the read-modify-write loop.
+
+.. list-table:: ``vrx_context``
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Interface
+     - Direction
+     - Fields
+   * - lookup result
+     - in
+     - ``look_*`` as above
+   * - command
+     - in
+     - ``cmd_valid``, ``cmd_ready`` (out), ``cmd_op[1:0]``,
+       ``cmd_flow[6:0]``, ``cmd_geom0[63:0]``, ``cmd_geom1[63:0]``, and out
+       ``cmd_done`` (pulse when applied), ``cmd_read_data[255:0]`` (valid with
+       ``cmd_done`` of a read)
+   * - verdicts
+     - out
+     - ``verdict_valid[1:0]`` (one-hot by port), ``verdict_ready[1:0]``
+       (in), ``verdict_tag[7:0]``, ``verdict_rows[1:0]``,
+       ``verdict_write_bytes[47:0]``, ``verdict_address[95:0]``
+   * - events
+     - out
+     - ``ev_accepted[1:0]``, ``ev_noflow``, ``init_done``
+
+Tile writer
+-----------
+
+``vrx_tile_writer`` takes jobs from both writers in turn. For each job it
+reads the next-pointer entries and pool words of the segment, repacks each
+5-byte pixel group, shifts the bytes to the alignment of the destination,
+splits the row into bursts and pushes the W beats into the tile FIFO, the
+first beat of each burst carrying its AW. It
+pushes each page to the free list once the page has been read. A job with
+``drop`` set only walks and frees its pages. The fab side pops the FIFO and
+drives the AXI4 write channels.
+
+.. list-table:: ``vrx_tile_writer``
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Interface
+     - Direction
+     - Fields
+   * - jobs of writer 0 and 1
+     - in
+     - ``job0_*`` and ``job1_*``, fields as the job output of the writer
+   * - next read, pool read
+     - out
+     - ``next_read_*`` and ``read_*``, the requesting side of the
+       allocator and pool ports
+   * - free push
+     - out
+     - ``free_valid``, ``free_ready`` (in), ``free_page[7:0]``
+   * - events
+     - out
+     - ``ev_row_written`` (pulse), ``ev_axi_errors[3:0]`` (error responses
+       to add this cycle), ``idle``
+   * - core control
+     - in
+     - ``clock``, ``reset_root``, ``test_mode``, ``core_reset_root_async``
+   * - fab side (``fab_clock``, ``fab_reset_root``)
+     - both
+     - all ``axi_*`` ports of the block
+
+Registers
+---------
+
+``vrx_regs`` holds the APB slave in ``apb_clk`` and all registers in the
+core domain. Each access crosses as a request and returns as an
+acknowledgement, both through two-flop synchronizers.
+
+.. list-table:: ``vrx_regs``
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Interface
+     - Direction
+     - Fields
+   * - APB (``apb_clock``, ``apb_reset_root``)
+     - both
+     - all ``apb_*`` ports of the block
+   * - control
+     - out
+     - ``port_enable[1:0]``, ``table_req_*``, ``cmd_*`` (requesting side)
+   * - status and events
+     - in
+     - ``table_resp_*``, ``cmd_done``, ``cmd_read_data``, ``init_done`` and
+       ``idle`` (AND of the units'), ``core_clk_sel`` (pin, synchronized
+       here), ``ev_frame[1:0]``, ``ev_format_drop[1:0]``,
+       ``ev_error_drop[1:0]``, ``ev_length_drop[1:0]``,
+       ``ev_accepted[1:0]``, ``ev_noflow``, ``ev_row_written``,
+       ``ev_axi_errors[3:0]``, ``ev_pool_stall[1:0]``
+   * - core control
+     - in
+     - ``clock``, ``reset_root``, ``test_mode``, ``core_reset_root_async``
+
+Clocks, reset synchronizers and crossing resets
+-----------------------------------------------
+
+.. list-table:: ``vrx_clocks`` and ``vrx_xing_reset``
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Interface
+     - Direction
+     - Fields
+   * - ``vrx_clocks`` pins
+     - in
+     - ``core_pll_clk``, ``serdes_clk``, ``core_clk_sel``, ``mac_clk``,
+       ``fab_clk``, ``apb_clk``, ``scan_clk``, ``test_mode``,
+       ``rst_core_n``, ``rst_mac_n``, ``rst_fab_n``, ``rst_apb_n``
+   * - ``vrx_clocks`` outputs
+     - out
+     - ``core_clock``, ``mac_clock``, ``fab_clock``, ``apb_clock``,
+       ``core_reset_root`` (asserted at once, released on ``core_clock``),
+       ``mac_reset_root``, ``fab_reset_root``, ``apb_reset_root``
+   * - ``vrx_xing_reset`` side A (writer's domain)
+     - both
+     - in ``a_clock``, ``a_reset``, ``a_partner_reset`` (B's root reset),
+       ``a_stopped``, out ``a_hold``, ``a_clear``
+   * - ``vrx_xing_reset`` side B (reader's domain)
+     - both
+     - in ``b_clock``, ``b_reset``, ``b_partner_reset`` (A's root reset),
+       ``b_stopped``, out ``b_hold``, ``b_clear``
+
+Memories
+========
+
+.. list-table:: Macros
+   :header-rows: 1
+   :widths: 34 22 8 16 20
+
+   * - Function
+     - Kit macro
+     - Count
+     - Size (um)
+     - Wrapper
+   * - ingest FIFOs, 2 x 64 words of 576 bits
+     - ``fakeregfile_64x64``
+     - 18
+     - 8.36 x 28.0
+     - ``vrx_ram_2c_64x64``
+   * - flow table, 256 buckets
+     - ``fakeram_256x64``
+     - 1
+     - 16.72 x 42.0
+     - ``vrx_ram_256x64``
+   * - flow contexts, 128 x 4 words
+     - ``fakeregfile_128x64``
+     - 4
+     - 8.36 x 33.6
+     - ``vrx_ram_2c_128x64``
+   * - page pool, 8 banks of 2
+     - ``fakeram_256x128``
+     - 16
+     - 16.72 x 84.0
+     - ``vrx_ram_256x128``
+   * - next pointers and free list
+     - ``fakeregfile_64x64``
+     - 2
+     - 8.36 x 28.0
+     - ``vrx_ram_2c_64x64``
+   * - tile FIFO, 64 words of 320 bits
+     - ``fakeregfile_64x64``
+     - 5
+     - 8.36 x 28.0
+     - ``vrx_ram_2c_64x64``
+
+The macros cover 30,150 um2. Their pins lie on the west edge in M4, and they
+block M1 to M4. Read data is registered in the macro and appears one cycle
+after the read. A register-file macro that is read on the edge of a write to
+the same word returns the old word. The Liberty views of the kit are typical
+only (218 ps clock to output, 50 ps setup and hold), and the timing here uses
+them derated by 10%, 240 ps and 55 ps. Each figure that rests on them is an
+estimate. Simulation models of the four macro types, written for this design,
+stand beside the RTL.
+
+Every memory is cleared or filled by hardware after a core reset: the flow
+table (all buckets written to 0), the contexts (all words 0) and the free
+list. The next-pointer table needs no clear, since each entry is written
+before it is read. Simulation therefore passes from any memory contents.
+
+Word layouts
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Memory
+     - Organization
+   * - ingest FIFO
+     - Bits ``[511:0]`` data (byte *k* at ``[8k+7:8k]``), ``[518:512]`` byte
+       count (1 to 64), ``[519]`` last, ``[520]`` error, ``[575:521]``
+       written 0. Macro *m* (0 to 8) holds bits ``[64m+63:64m]``.
+   * - flow table
+     - Bucket *b* at address *b*. Bits ``[31:0]`` group, ``[47:32]`` UDP
+       port, ``[54:48]`` flow, ``[62:55]`` zero, ``[63]`` valid.
+   * - contexts
+     - Word *w* of flow *f* at address *f* of context macro *w*. Words 0 and
+       1 hold the geometry and words 2 and 3 the state and counters, as the
+       interface specification lays out.
+   * - page pool
+     - Page *p* word *w* (bytes ``32w`` to ``32w+31`` of the page) lies in bank
+       *w*, row *p*, and the words of a page visit the banks in turn. Byte *k*
+       of a word is at bits ``[8k+7:8k]``. The MY macro of a bank holds bits
+       ``[127:0]`` and its R0 macro bits ``[255:128]``. A segment starts on
+       a new page.
+   * - next pointers
+     - The entry of page *p* is at word ``p/4``, bits
+       ``[16(p%4)+15:16(p%4)]``, written with the bit mask. Bits ``[15:8]``
+       hold the next page of the segment and bits ``[7:0]`` the byte count
+       of the page minus one. The next field of the last page of a segment is
+       unused.
+   * - free list
+     - A FIFO of 256 page numbers, eight a word in words 0 to 31. FIFO
+       position *i* is word ``i/8``, bits ``[8(i%8)+7:8(i%8)]``. After reset
+       position *i* holds page *i*.
+   * - tile FIFO
+     - One W beat a word, in macros 0 to 4 (bits ``[64m+63:64m]``). Bits
+       ``[255:0]`` hold ``wdata`` and ``[287:256]`` ``wstrb``. Bit ``[288]``
+       marks the first beat of a burst, which also carries the AW of the
+       burst, ``awaddr[31:5]`` in ``[315:289]`` and ``awlen`` in
+       ``[319:316]``. The master counts the beats and drives ``wlast``.
+
+Clocks and modes
+================
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 16 34 12 16 22
+
+   * - Clock
+     - Source
+     - Period (ns)
+     - Modes
+     - Sinks
+   * - ``core_pll_clk``
+     - core PLL, pin
+     - 0.678
+     - full, lite, shift
+     - PLL side of the core clock mux
+   * - ``serdes_clk``
+     - SerDes fabric clock, pin
+     - 1.2412
+     - full, lite, shift
+     - SerDes side of the core clock mux
+   * - ``core_clk``
+     - generated at the mux output
+     - 0.678 (full), 1.2412 (lite)
+     - full, lite
+     - all core-domain registers
+   * - ``mac_clk``
+     - MAC, pin
+     - 3.103
+     - full, lite
+     - ingest input registers and FIFO write sides
+   * - ``fab_clk``
+     - compositor, pin (mid-south)
+     - 1.0
+     - full, lite
+     - tile FIFO read side and AXI4 master
+   * - ``apb_clk``
+     - control hub, pin
+     - 10.0
+     - full, lite
+     - APB slave
+   * - ``scan_clk``
+     - test, pin
+     - 10.0
+     - shift
+     - all scan flops
+
+The functional clocks are asynchronous to each other. Setup uncertainty is
+3% of each period and hold uncertainty 8 ps. The modes are ``full`` (both
+ports, core on the PLL), ``lite`` (port 0, core on the SerDes clock, PLL
+off) and ``shift`` (scan shift, ``test_mode`` and ``scan_en`` at 1).
+
+Core clock mux
+--------------
+
+The core clock mux is built from library cells in ``vrx_clocks`` at
+mid-north, beside the clock pins. Each side (PLL and SerDes) has two
+``DFFASRHQNx1`` flops. The first samples, on the rising edge of that side,
+whether ``core_clk_sel`` selects this side and the enable of the other side
+is 0. The second passes that value on the falling edge and is the enable of
+the side. ``rst_core_n`` clears all four flops asynchronously, so a reset
+leaves both enables off even with the PLL stopped. After reset the selected
+side enables itself within about three cycles of its clock.
+
+One ``AO222x2`` cell forms the output:
+
+``core_clk = core_pll_clk & en_pll_gated | serdes_clk & en_serdes_gated | scan_clk & test_mode``
+
+Each gated enable is the enable of the side ANDed with the inverse of
+``test_mode``, off the clock path. Shift therefore bypasses the handshake and
+costs no extra stage. Each enable changes after the falling edge of its
+source and must reach the ``AO222`` while that source is low, within half a
+period (339 ps on the PLL side, 620.6 ps on the SerDes side). A late enable
+cuts a short pulse into the core tree during a switch.
+
+``core_clk_sel`` is asynchronous (0 selects the PLL). It may change only
+while ingest is paused and the block is idle, and a switch to ``lite``
+completes before the PLL stops.
+
+Test muxes and clock gates
+--------------------------
+
+``mac_clk``, ``fab_clk`` and ``apb_clk`` each pass a test mux at their pin,
+which selects ``scan_clk`` when ``test_mode`` is 1. In ``shift`` all scan
+flops run on ``scan_clk``.
+
+Clock gates (``vrx_clock_gate``, one ``ICGx1``, test enable on ``test_mode``)
+sit on each pool bank and on each pipeline: both parsers, the lane engine,
+both writers, the lookup, the context engine, the core side of the tile
+writer and the register file. The enable of each gate is ORed with the reset
+stage of its unit, which clocks the gated registers while reset is asserted.
+The pointer and handshake registers of the crossings, and any other
+register that the reset of a partner domain clears, run on the ungated
+domain clock.
+
+Clock trees
+-----------
+
+One core tree is built for both functional modes. Its buffers and clock
+gates, and those of the fab tree, are SLVT cells, and the core trunk runs on
+M7. The insertion delay of ``core_clk`` is budgeted by stage from the pin.
+
+.. list-table:: Core insertion budget
+   :header-rows: 1
+   :widths: 50 20
+
+   * - Stage
+     - Budget (ps)
+   * - pin to mux output, through the ``AO222``
+     - 60
+   * - trunk along the strip
+     - 170
+   * - clock gate and leaf levels
+     - 150
+   * - total, the limit for ``core_clk`` and ``fab_clk``
+     - 380
+
+The skew limit of ``core_clk`` and ``fab_clk`` is 60 ps in each functional
+mode.
+
+Constraints by mode
+-------------------
+
+Both core sources are created at their pins in all modes, and the four
+select flops are timed on both. In ``full`` and ``lite``, ``core_clk`` is a
+generated clock at the ``AO222`` output whose master is the selected source,
+and propagation of the other source is stopped at that output. No constant is
+set on the enable pins. Both ``AO222`` enable pins get explicit setup and hold
+checks against the clock pin of their side (setup to the next rising edge,
+hold to the falling edge that launches the enable). The half-period path from
+each enable flop through the ``test_mode`` gate is therefore timed in both
+functional modes. In ``shift`` the constraints hold ``test_mode`` at 1, which
+forces both gated enables to 0, and only ``scan_clk`` reaches the core tree.
+
+Crossings and asynchronous inputs are bounded by
+``set_max_delay -ignore_clock_latency`` of at most 0.678 ns, with their hold
+checks removed, because each ends in a synchronizer or a Gray-coded pointer
+whose skew must stay under one core cycle. Port delays count from the mean
+clock arrival, with a minimum of 0 on both sides, and each port has a
+driving cell and a load.
+
+Resets
+======
+
+Each domain has an active-low asynchronous reset pin. Each is
+synchronized at the root of its clock tree, then registered once in each
+unit, and all registers reset synchronously from that unit stage, because
+the ASAP7 scan flops have no asynchronous reset.
+
+.. list-table:: Reset synchronizers
+   :header-rows: 1
+   :widths: 14 48 18
+
+   * - Reset
+     - Synchronizer
+     - Location
+   * - ``rst_core_n``
+     - four ``DFFASRHQNx1`` flops, cleared at once by the pin, released on
+       the fourth ``core_clk`` edge after the pin rises and the clock runs
+     - mid-north
+   * - ``rst_mac_n``
+     - ``vrx_sync``, two scan flops on ``mac_clk``
+     - mid-north
+   * - ``rst_fab_n``
+     - ``vrx_sync``, two scan flops on ``fab_clk``
+     - mid-south
+   * - ``rst_apb_n``
+     - ``vrx_sync``, two scan flops on ``apb_clk``
+     - west end
+
+The core reset stops ``core_clk``, because it clears both mux enables. The
+core synchronizer is therefore asynchronously cleared, and its output
+(``core_reset_root``) stays asserted until four edges after the clock has
+restarted. With the unit stage, each core register is clocked at least
+three times with reset asserted. The partner sides of the core
+crossings use this stretched output (``core_reset_root_async``), not the pin.
+
+Crossing reset handshake
+------------------------
+
+Both ingest FIFOs, the tile FIFO and the APB request and acknowledge are each
+reset as a unit by one ``vrx_xing_reset``. Side A is the domain of the writer
+and side B that of the reader. Each side holds (no push, no pop, ready or valid
+of its port low at a legal point) while its reset is asserted, while the root
+reset of the partner, synchronized by two flops, is asserted, and until the
+handshake has run. Each request and acknowledge crosses through two flops.
+
+.. list-table:: Handshake
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Side
+     - Entering reset
+     - Leaving reset
+   * - A
+     - Goes from RUN to STOP on ``a_reset`` or a synchronized ``b_req`` and
+       raises ``a_req``. When ``b_ack`` arrives it clears its pointer and
+       goes to CLEARED.
+     - In CLEARED, once ``a_reset`` is low and ``b_req`` is seen low, it
+       drops ``a_req``. When ``b_ack`` is seen low it returns to RUN.
+   * - B
+     - Goes to STOP on ``b_reset`` or a synchronized ``a_req``, with
+       ``b_req`` high while ``b_reset`` is asserted. Once ``a_req`` is seen
+       and B has stopped, it clears its pointer and raises ``b_ack``.
+     - ``b_req`` falls when ``b_reset`` is released. When ``a_req`` is seen
+       low, B drops ``b_ack`` and runs.
+
+Each side also goes to STOP while the synchronized root reset of its partner is
+asserted. The core root reset is asserted at once, so the partner sides see a
+core reset even while ``core_clk`` is stopped. A side reports stopped only at a
+legal point of its port. The fab side stops after it has completed every burst
+whose AW was issued, sending the beats not yet sent with ``wstrb`` of 0. Only
+``rst_fab_n`` abandons a burst.
+
+Reset of one domain
+-------------------
+
+A reset of one domain returns the registers of that domain to their reset
+values. The other side of each crossing that it touches drops what the
+crossing held and resumes after the handshake.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset alone
+     - Effect inside the block
+   * - ``rst_core_n``
+     - Clears all core state. The flow table and contexts are cleared
+       again, the counters and registers return to their reset values and
+       the pool is freed. Both ingest FIFOs and the tile FIFO are emptied.
+       The fab side finishes its issued bursts first.
+   * - ``rst_mac_n``
+     - Clears the mac side of both ingest FIFOs. Beats still in the FIFOs
+       are dropped. A frame that a parser has begun is ended and judged on
+       the bytes it received.
+   * - ``rst_fab_n``
+     - Clears the AXI4 master and the fab side of the tile FIFO. Entries in
+       the tile FIFO are dropped. The tile writer drops the rest of the job
+       it is sending, frees its pages and continues with the next job.
+   * - ``rst_apb_n``
+     - Clears the APB slave. An access in progress is abandoned. Core
+       registers keep their values, and a command already taken completes.
+
+Minimum reset lengths
+---------------------
+
+A reset must be seen by its synchronizer and, through the handshake, by the
+synchronizer of each partner. A two-flop synchronizer captures a pulse cleanly
+when the pulse is longer than one period of the sampling clock plus the setup
+and hold window of the flop. The first edge inside the pulse may be lost to
+metastability, and one more period of the clock of the reset is added. With *T*
+the period of that clock and *P* the longest partner period, a reset of *k*
+cycles is long enough when ``(k - 1) T > P`` plus the window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 22 44
+
+   * - Reset
+     - Slowest partner
+     - Minimum
+     - Derivation
+   * - ``rst_mac_n``
+     - core in lite, 1.24 ns
+     - 4 ``mac_clk`` cycles
+     - ``k = 2`` suffices (3.1 ns > 1.24 ns), 4 keeps a margin of two cycles
+   * - ``rst_fab_n``
+     - core in lite, 1.24 ns
+     - 4 ``fab_clk`` cycles
+     - ``k = 3`` is needed (2.0 ns > 1.24 ns), 4 adds one cycle
+   * - ``rst_apb_n``
+     - core in lite, 1.24 ns
+     - 4 ``apb_clk`` cycles
+     - ``k = 2`` suffices, 4 keeps a margin of two cycles
+   * - ``rst_core_n``
+     - APB, 10 ns
+     - 10 ns
+     - The stretched copy lasts the length at the pin plus the clock restart
+       plus four core edges (2.7 ns in full, 5.0 ns in lite), at least 12.7 ns,
+       which exceeds one APB period by more than the window
+
+The core reset needs no length for its synchronizer, which is cleared
+asynchronously. All clocks must run while a crossing leaves reset, since
+the handshake passes through both domains.
+
+Frame-store writes
+==================
+
+The frame-store format, clipping and burst rules are specified in full in
+the interface specification, sections Flow contexts and Frame store. The
+context engine computes the destination address and write length of a row
+from the geometry words and the SRD fields:
+
+``address = base[current] + tile_offset + row * stride + (offset / 2) * 5``
+
+``write_bytes = min(length, ((width - offset) / 2) * 5)``
+
+A row whose number or offset lies outside the tile writes no bytes. The row
+multiply (15 by 16 bits) is done after the read-modify-write loop, from the
+geometry words read with the state. The tile writer reads the bytes of
+the segment in order, repacks each 5-byte group, and shifts the stream by the
+destination address modulo 32 so that every beat is a whole 32-byte word
+with strobes for the bytes of the row. The burst splitter ends a burst at 16
+beats, at a 4 KiB boundary or at the end of the row, whichever comes first, and
+puts the AW of the burst on its first beat.
+
+Floorplan
+=========
+
+The die is a strip of aspect ratio 5:1 between the MAC subsystem on its
+north edge and the compositor on its south edge. Its area is the
+synthesized cell area plus the 30,150 um2 of macros, over a utilization of
+62%. The outline is fixed at RTL freeze. Signals use M1 to M7, and M8 and M9
+carry only power.
+
+.. list-table:: Regions
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Region
+     - Contents
+   * - west end, about 177 um
+     - pool banks 0 to 3 against the south edge, with the APB slave, its
+       reset synchronizer and the scan I/O logic in the band above them
+   * - east end, about 177 um
+     - pool banks 4 to 7 against the south edge, with the end registers of
+       the crossbar in the band above them
+   * - centre, north
+     - the ingest FIFO macros of port 0 west of the middle and of port 1
+       east of it, with the clock pins, the core clock mux and the core and
+       mac reset synchronizers between them
+   * - centre, middle
+     - each parser below its FIFOs, the lanes and writers between them, the
+       allocator macros beside the writers, and the flow table, context
+       macros, header merge and pool arbiter together in the middle
+   * - centre, south
+     - the tile writer, its five FIFO macros in a row at mid-south, the
+       fab reset synchronizer and the AXI4 master at the pins
+
+Macros are placed only in R0 (pins on the west edge) or MY (pins on the
+east edge), because their pins lie on one side edge in M4, and each macro
+faces its pins towards the logic that uses it. Each pool bank is a mirrored
+pair, MY then R0, whose pins face a 10 um channel that holds the registers
+and clock gate of the bank. Neighbouring banks abut back to back. A bank pair
+is 43.4 um wide, and four banks fill about 174 um of each end. The placement
+and pin scripts find macros and ports by query.
+
+.. list-table:: Pin edges
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Pins
+   * - north
+     - ``rx0_*`` above the port 0 FIFOs and ``rx1_*`` above the port 1
+       FIFOs (580 pins each), with ``core_pll_clk``, ``serdes_clk``,
+       ``mac_clk`` and ``core_clk_sel`` at the middle
+   * - south
+     - ``axi_*`` across about 100 um at the middle (342 pins), with
+       ``fab_clk`` at the middle
+   * - west
+     - ``apb_*``, ``apb_clk``, ``rst_*``, ``scan_clk``, ``test_mode``,
+       ``scan_en``, ``scan_in*`` and ``scan_out*`` (121 pins)
+
+Power grid
+----------
+
+The standard-cell rails run on M1 and M2. Straps on M5, M6 and M7 feed the
+rails, and straps on M8 and M9 carry power only. The M9 straps are the
+block's supply pins. Each SRAM gets a grid of M5 straps over the
+macro, tied to its M4 supply pins. Static IR drop is held to 2% of the
+supply on each rail (12.6 mV at 0.63 V), with the macros estimated at 3 mW
+for each ``256x128`` and 1.5 mW for each other macro (93 mW for all 46).
+The cell power comes from the activity of the sustained workload run.
+
+Scan
+====
+
+Full scan uses 16 chains stitched by location after global placement: 13 in
+the core domain and one each in the mac, fab and apb domains, and no chain
+crosses between clock trees. The eight ``DFFASRHQNx1`` flops of the core
+clock mux and the core reset synchronizer stay out of the chains, because
+the library has no scan version of them, and they are the only non-scan
+flops. No chain ends on the first stage of a synchronizer. The scan ports
+stand in the RTL with outputs tied low until the chains are inserted, and
+all clock gates are open in ``shift``.
+
+Derived sizes and margins
+=========================
+
+Flop and SRAM figures below are estimates. The flop figures are read from
+the SS library of the LVT scan flop at 40 ps clock slew and a light load
+(clock to output about 90 ps, setup about 30 ps). The SRAM figures come from
+the typical-only views, derated.
+
+Cycle budget
+------------
+
+A cycle of 678 ps leaves for logic and wire, with 20 ps of uncertainty and
+the 5% derate on the data path:
+
+``(678 - 20 - 1.05 x 90 - 30) / 1.05 = 508 ps`` between LVT flops
+
+``(678 - 20 - 60 - 32 - 1.05 x 90 - 30) / 1.05 = 420 ps`` between distant
+branches of the tree, where up to 60 ps of skew and 32 ps of derate on the
+unshared 320 ps of each clock path are lost.
+
+SLVT cells are kept for the logic of the context loop and the clock trees,
+within the limit of 28% of cells.
+
+Context loop
+------------
+
+A header record of a flow may follow one of the same flow after four
+cycles, and the read-modify-write closes in four cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 62 28
+
+   * - Cycle
+     - Work
+     - Budget (ps)
+   * - 0
+     - The flow register drives the read address of the four context
+       macros, which register it at the end of the cycle.
+     - 484 to the macro (55 ps setup)
+   * - 1
+     - The macros return the four words 240 ps after the edge, and they are
+       registered in the engine.
+     - 370 of wire
+   * - 2
+     - The sequence, row and offset compares and the counter increments form
+       the new state.
+     - 508
+   * - 3
+     - The new state drives the write port of the four macros, which store it
+       at the end of the cycle.
+     - 484 to the macro
+
+The next operation starts four cycles later at the earliest, and its read
+address is registered one edge after the write, so it reads the updated
+words from the macros. A read on the edge of a write would return the old
+word, and the four-cycle slot keeps the two edges apart, which takes the
+place of a bypass register. The next expected sequence number, row and
+offset depend only on the header and are computed beside the read in cycle
+1, which leaves equality compares and increments in cycle 2. The lookup, the
+context macros and the header merge are placed together in the middle of the
+strip to keep cycles 0 and 1 short.
+
+Crossbar
+--------
+
+Each crossing from the arbiter in the middle to a bank at either end is
+about 290 um (half the strip) with a register at both ends and one whole
+cycle, and it must fit the 420 ps budget between distant tree branches.
+A conflict on one bank costs the requestor that loses it one cycle.
+
+Throughput
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - Path
+     - Capacity
+     - Demand
+   * - payload lanes, full
+     - 4 x 64 bit x 1.475 GHz = 377.6 Gb/s
+     - 200 Gb/s, both ports
+   * - payload lanes, lite
+     - 4 x 64 bit x 805.7 MHz = 206.3 Gb/s
+     - 100 Gb/s, port 0
+   * - header records, full
+     - 1.475 GHz / 4 = 368.75 M/s
+     - 297.6 M/s for 64-byte frames on both ports, 274.7 M/s for the
+       smallest ST 2110-20 frames
+   * - header records, lite
+     - 805.7 MHz / 4 = 201.4 M/s
+     - 148.8 M/s for 64-byte frames on port 0
+   * - AXI4 output
+     - 32 byte x 1.0 GHz = 32 GB/s
+     - about 25 GB/s of pixel data at most
+
+A 64-byte frame (84 bytes with preamble and gap) arrives at 148.8 M/s on a
+100 Gb/s port. The smallest ST 2110-20 frame with one row is 62 header
+bytes, 5 payload bytes and the FCS (71 bytes, 91 on the wire), which arrives
+at 137.4 M/s. Two lanes carry only 188.8 Gb/s, less than both ports, so
+``LANES`` is at least 3 (283.2 Gb/s). The AXI4 margin of 28% covers partial
+beats at row ends and short bursts at 4 KiB boundaries.
+
+Once the MAC has removed the FCS, a 64-byte frame is 60 bytes, shorter than
+the headers, so the parser drops it on format and it takes no header slot.
+The header rate covers that frame rate nevertheless. Each port needs
+12.5 GB/s of pool writes and the tile writer 25 GB/s of reads, against
+47.2 GB/s for one 32-byte access a cycle.
+
+I/O budgets
+-----------
+
+Port delays are counted from the mean clock arrival at the registers of
+the block, and the insertion delay therefore takes nothing from the share
+inside.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 18 42
+
+   * - Interface
+     - Period (ns)
+     - External (ns)
+     - Left inside the block (ns)
+   * - MAC ingest
+     - 3.103
+     - 1.24
+     - 3.103 - 1.24 - 0.093 = 1.77
+   * - fabric (AXI4)
+     - 1.0
+     - 0.4
+     - 1.0 - 0.4 - 0.03 = 0.57
+   * - APB
+     - 10.0
+     - 5.5
+     - 10.0 - 5.5 - 0.3 = 4.2
+
+The fabric budget leaves room for a register and one or two gates. The AXI4
+master therefore registers every output and takes each ready into a register.
+
+Die size
+--------
+
+The die area is ``(cells + 30,150 um2) / 0.62``. With about 12,700 um2 of
+cells this is 69,110 um2, which at 5:1 gives about 588 x 118 um. The outline
+is fixed from the synthesized cell area at RTL freeze.
+
+Sizing rule
+-----------
+
+``LANES`` lies between 3 and 6. After the first synthesis and the first
+trial placement it is set to the value whose placed cell count, hold and
+repair buffers included, comes nearest 80,000. Each lane adds about 3,000
+cells, and from a trial at four lanes with *N* placed cells the choice is
+``4 + (80,000 - N) / 3,000`` rounded and held within 3 to 6.
