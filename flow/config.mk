@@ -1,0 +1,59 @@
+export DESIGN_NAME = vrx_top
+export DESIGN_NICKNAME = vrx
+export PLATFORM = asap7
+
+PROJECT_DIR = $(abspath $(dir $(DESIGN_CONFIG))..)
+HOOKS = $(PROJECT_DIR)/flow
+MACRO_NAMES = fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
+
+# synthesis
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/vrx/synth/vrx.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/vrx_full.sdc
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export NUM_CORES = 8
+
+# the stock flow drops SDC_FILE after synthesis, and the clock tree hook reads it again
+export CONSTRAINTS_SDC = $(SDC_FILE)
+
+# macros, with their typical view at both corners
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(HOOKS)/outline.tcl
+export POST_FLOORPLAN_TCL = $(HOOKS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(HOOKS)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(HOOKS)/pins.tcl
+export POST_TAPCELL_TCL = $(HOOKS)/clock_cells.tcl
+export PDN_TCL = $(HOOKS)/pdn.tcl
+export REMOVE_ABC_BUFFERS = 0
+
+# halos stay narrow, since the macro script sizes the channels
+export MACRO_PLACE_HALO = 0 0
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# placement
+export PLACE_DENSITY = 0.68
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOKS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(HOOKS)/place_report.tcl
+
+# trial clock tree
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -max_skew 40
+export PRE_CTS_TCL = $(HOOKS)/cts_setup.tcl
+export POST_CTS_TCL = $(HOOKS)/cts_report.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
