@@ -1,0 +1,141 @@
+include = "signoff/vrx.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/vrx/synth/vrx.v"
+def = "build/vrx/flow/results/asap7/vrx/base/6_final.def"
+gds = "build/vrx/flow/results/asap7/vrx/base/6_final.gds"
+
+# modes, the main one first
+[[mode]]
+name = "full"
+sdc = ["constraints/vrx_full.sdc"]
+
+[[mode]]
+name = "lite"
+sdc = ["constraints/vrx_lite.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vrx_shift.sdc"]
+
+# port timing in scan shift, where the tester drives and strobes every data port on scan_clk
+[[timing.port]]
+name = "rx*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "apb_p*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+# kit srams, with the project's simulation models
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+# fifo pointers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingest*.write_gray", "u_ingest*.read_gray", "u_tile.u_fifo.write_gray", "u_tile.u_fifo.read_gray"]
+reason = "Gray-coded pointers of the ingest and tile fifos"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tile.u_master.error_gray"]
+reason = "Gray-coded count of AXI error responses"
+
+# crossing resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["*.u_xing_reset.a_request", "*.u_xing_reset.b_request", "*.u_xing_reset.b_acknowledge"]
+reason = "reset handshake of each crossing, whose levels are held until the other side has answered them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clocks.u_core_reset_sync3", "u_clocks.u_mac_reset_sync.sync_stage1", "u_clocks.u_fab_reset_sync.sync_stage1", "u_clocks.u_apb_reset_sync.sync_stage1"]
+reason = "root reset of a domain into the partner side of each crossing that it touches"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_mac_n", "rst_fab_n", "rst_apb_n"]
+reason = "outside pins, each synchronized at its clock's root, and rst_core_n also clears the core clock mux select flops"
+
+# core clock mux
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_clk_sel"]
+gated_by = ["u_clocks.u_pll_select1", "u_clocks.u_serdes_select1"]
+reason = "outside pin that changes only while ingest is paused. A select flop samples it together with the other source's enable, and the status register samples it alone"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clocks.u_pll_select1", "u_clocks.u_serdes_select1"]
+to = ["u_clocks.u_serdes_select0", "u_clocks.u_pll_select0"]
+gated_by = ["core_clk_sel"]
+reason = "each source's enable into the other source's select flops, sampled together with the select"
+
+[[crossing]]
+scheme = "other"
+from = ["u_clocks.u_pll_select1", "u_clocks.u_serdes_select1"]
+to = ["u_clocks.u_core_mux"]
+reason = "the enable of the source that is not selected changes only in a switch and while its own clock is low, which the SDC checks against that clock at the mux"
+
+# register interface
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request_toggle", "u_regs.acknowledge_toggle"]
+reason = "request and acknowledge toggles of a register access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.request_address", "u_regs.request_data", "u_regs.request_write", "u_regs.response_data"]
+reason = "held from the request toggle until the acknowledge, and read only after the toggle is synchronized"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.port_enable"]
+reason = "port enable bits, applied by the mac side at a frame boundary"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_awsize", "axi_awburst", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]"]
+reason = "every burst is INCR with 32-byte beats, starts 32-byte aligned and has at most 16 beats"
