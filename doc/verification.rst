@@ -1,0 +1,291 @@
+=======================
+Atsugi-VRX verification
+=======================
+
+The block is verified at its ports by one self-checking testbench,
+``tb/vrx_tb.sv`` (top ``vrx_tb``, with the block as ``dut``). A reference
+model in Python, ``model/vrx_model.py``, gives the expected outcome of every
+run from the Atsugi-VRX interface specification alone, and
+``model/gen_cases.py`` writes it with the stimulus into ``tests/cases/``. The
+testbench reads these files, drives the ports, and compares what the block
+writes and counts against them. It neither reaches inside the block nor uses
+the RTL in any other way.
+
+Reference model
+===============
+
+The model takes the frames given to each port (bytes and the ``tuser`` flag),
+the flow table and the geometry commands, and returns the verdict of each
+frame, every counter of the register map, the four context words of each flow
+and the frame-store bytes of each accepted row, with the bursts that carry
+them. It follows the specification's verdicts, hashes, update rules, clipping,
+pixel format and burst split, and has no notion of time.
+
+Some outcomes depend on timing that the specification leaves free. The
+generator then models every case and lets the testbench pick the one that
+happened.
+
+* A geometry command written while its flow has traffic may fall before any
+  of the frames. The generator writes one expected outcome for each split,
+  and the testbench finds the split from the frames-accepted count of the
+  flow.
+* A frame that a reset cuts gets no exact outcome. Frames sent during a reset
+  carry no marker bit, so a lost frame moves no later address, and each
+  written byte is checked against the bytes that the frames could write.
+* ``POOL_STALLS`` is checked to be 0 only where all segments of the run fit in
+  the 256 pages less a margin of 16, and to count in the run that exhausts the
+  pool. Elsewhere it is a performance figure and is not compared.
+
+``python3 -m unittest`` in ``model/`` runs the model's own tests. They hold
+hand-computed hashes, the repack of one pixel group, the burst split at a
+4 KiB boundary, after 16 beats and at the top of the address space, and the
+examples of the interface specification.
+
+Vectors
+=======
+
+``python3 model/gen_cases.py --out tests/cases`` writes five files for each
+run. The generator uses fixed seeds, so the files change only with the
+generator. Each file starts with a comment line that names the command, and
+holds hexadecimal fields separated by spaces that ``$readmemh`` reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - File
+     - Lines
+   * - ``NAME.cmd.hex``
+     - commands of the run: code, flags and three arguments
+   * - ``NAME.rx0.hex``, ``NAME.rx1.hex``
+     - beats of each port: flags (``tlast``, ``tuser``), ``tkeep``, ``tdata``
+   * - ``NAME.mem.hex``
+     - expected frame store: set, 32-byte aligned address, byte mask, data
+   * - ``NAME.burst.hex``
+     - expected bursts: set, preceding burst of the same row, count,
+       ``awaddr``, ``awlen``, strobes of the first and last beat
+
+A set groups the expected bytes and bursts of one phase of a run, or of one
+outcome where several are possible. The commands name the sets that writes
+may fall in at each point, and which sets must be complete.
+
+Testbench
+=========
+
+Clocks run at the specification's periods, with ``core_pll_clk`` at the
+period given by ``+period_ns``. ``serdes_clk`` and ``scan_clk`` run in every
+run, with ``test_mode`` and ``scan_en`` at 0. The PLL clock is stopped and
+restarted only after whole half periods, so the testbench makes no short
+pulse of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Port
+     - Model in the testbench
+   * - ``rx0``, ``rx1``
+     - A MAC for each port. It sends frames back to back, at line rate or
+       with random gaps, and holds each beat until ``tready``. At line rate a
+       frame of *L* bytes takes ``(L + 20) * 8 / 100`` ns of the port. The MAC
+       is reset with ``rst_mac_n`` and abandons a frame in progress.
+   * - ``axi_*``
+     - A write slave with a byte memory. ``awready`` and ``wready`` are
+       random where a run asks for back-pressure, ``wready`` does not wait for
+       the address, and responses come after a random delay with a random
+       share of ``bresp`` 1 to 3. The slave is reset with ``rst_fab_n``.
+   * - ``apb_*``
+     - An APB master that issues one access at a time and is reset with
+       ``rst_apb_n``.
+
+Checks
+------
+
+Every check runs in every run, and a run passes only when none has failed.
+The last line of a run is ``BENCH PASS`` or ``BENCH FAIL``, and a failing run
+also prints its first failure with the time and the phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Interface
+     - Checked on every transfer
+   * - AXI4 address
+     - ``awsize`` 5, ``awburst`` INCR, ``awaddr`` 32-byte aligned, ``awlen``
+       at most 15, no burst across a 4 KiB boundary, ``awvalid`` and the
+       address held until ``awready``
+   * - AXI4 data
+     - ``wlast`` on the last beat only, inner beats with all strobes, data
+       held until ``wready``, no W handshake before the AW handshake of its
+       burst, each burst equal to an expected one in address, length and
+       first and last strobes, the bursts of a row in address order, and
+       each written byte equal to the model's
+   * - AXI4 response
+     - ``bready`` 1 whenever the fab domain is out of reset and 0 in a fab
+       reset, and ``AXI_ERRORS`` equal to the error responses given
+   * - Frame store
+     - every byte of a completed phase present with its value, no byte
+       written that the model does not expect, each burst seen as often as
+       expected
+   * - Registers
+     - every counter and the context words of the flows against the model,
+       the flow table read back, unlisted and write-only addresses read 0,
+       read-only registers ignore writes
+   * - ``rx_tready``
+     - low in a mac or core reset and in the first cycle after each, no
+       frame taken by a disabled port
+   * - Core reset
+     - a burst issued before it completes, its later beats with ``wstrb`` 0
+       and data 0, no new burst during it, an APB access in progress ends
+       with ``PSLVERR`` and read data 0, one that starts after the APB side
+       has seen the reset waits and ends normally
+   * - Other resets
+     - no ``awvalid`` or ``wvalid`` in a fab reset or the first cycle after
+       it, no APB access completed in an APB reset or the two cycles after it
+
+A check is given a margin of a few cycles only where a reset must first pass
+the block's synchronizers. Reset pins never change on a clock edge.
+
+The checks were tried on a behavioural model of the block, which is not part
+of the project, with 38 faults planted one at a time, among them a wrong
+repack order, a burst across 4 KiB, a dropped ``awvalid``, a W beat ahead of
+its address, a lost row, a missing ``PSLVERR``, a burst left unfinished at a
+core reset, ``rx_tready`` high in a core reset, a register written through
+its read-only address and ``PREADY`` in the second cycle after an APB reset.
+Each fault made the run aimed at it fail, and every row of the table above
+failed at least once.
+
+Figures
+-------
+
+The workload run prints two figures. ``line_rate_pct`` is the share of the
+frames offered at line rate that the ports took in time. A frame counts as
+lost when its first beat is taken more than the line time of one maximum
+frame (1538 bytes, 123 ns) after its slot, as a MAC with that much buffering
+would drop it. The frame is still sent, so that the other checks stay exact,
+and the schedule moves on as if it had been dropped.
+
+``header_cycles`` is measured over a saturating burst. Each port sends 20
+rounds of 36 frames back to back at the ``mac_clk`` rate, each round the
+smallest accepted frames (one pixel group, 67 bytes, two beats) between
+64-byte frames that are cut short and give a length drop. Both ports together
+then offer a header record every 3.05 core cycles, faster than the header
+path takes them. The time from the first write of the third round to that of
+the nineteenth is taken on each port and averaged, and divided by the header
+records (accepted, error, length and no-flow verdicts) of 16 rounds of both
+ports. The lookup takes the ports in turn, so each port's window holds as
+many records of the other port as of its own. The write times are taken on
+``fab_clk`` edges, which limits the accuracy to about 0.05% over the window
+of 3 us, and the figure is printed with two decimals.
+
+Runs
+====
+
+Each run is selected by ``+test=NAME``. All runs start from a reset of all
+four domains, except ``reset_min``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 37 34 16
+
+   * - Run
+     - Drives
+     - Checks
+     - Findings
+   * - ``workload``
+     - both ports at line rate in full with frames of one to three rows, the
+       smallest frames and 64-byte frames, then the saturating burst
+     - all checks, ``line_rate_pct`` and ``header_cycles``
+     - R3, R10
+   * - ``lite``
+     - SerDes clock, PLL stopped, port 0 at line rate, a frame waiting on the
+       disabled port 1
+     - all checks, ``STATUS.core_clk_sel``, no frame taken by port 1
+     -
+   * - ``errors``
+     - error flag on the last beat of a 20-beat frame, frames cut at beat 6,
+       inside a row and inside the row headers, every format and length
+       fault, padding, unknown keys, sequence jumps, a skipped row, a marker
+       in mid-picture
+     - counters and contexts, every later frame in its own tile
+     - R2
+   * - ``flows128``
+     - 128 flows placed by cuckoo insertion, 72 of them on six first hashes,
+       a frame to every flow, six keys that miss although all their buckets
+       are taken, an entry moved during traffic
+     - every verdict, the table read back, contexts
+     - R1
+   * - ``geometry``
+     - a tile moved while its flow has traffic, clipping at the tile width
+       and height, rows that wrap at the top of the address space
+     - each frame wholly in the old or the new layout, context words
+     - R4
+   * - ``axi_stress``
+     - rows of up to 1,100 bytes across 4 KiB boundaries, heavy random
+       back-pressure, error responses
+     - burst split, strobes, ``AXI_ERRORS``
+     -
+   * - ``pool_exhaust``
+     - frames of two 4,000-byte rows back to back with the frame store held
+       off, so that a few jobs hold all 256 pages, then the smallest frames
+     - ``POOL_STALLS`` counts, nothing lost
+     -
+   * - ``reset_traffic``
+     - each reset alone in mid-traffic, the mac and core resets in the middle
+       of a frame and the fab reset during a burst held by ``wready``, with
+       an access in the first cycle after each, a core reset during a burst
+       that ``wready`` releases before the reset ends, a core reset during an
+       APB access
+     - the reset checks, then exact traffic after each reset
+     - R7, S2
+   * - ``reset_idle``
+     - each reset alone with the block idle, frames waiting at the port as
+       it ends, an APB access that starts during a long core reset, a core
+       reset with the PLL stopped and ``core_clk_sel`` 1
+     - exact traffic after each reset, registers kept or cleared, the access
+       waits and ends normally
+     - R5, R7, S1, S3
+   * - ``reset_min``
+     - all four resets at their minimum lengths from a random start, together
+       and released together, then each at its minimum length in each cycle
+       of an APB access, of a frame crossing into the core and of its writes
+       crossing into ``fab_clk``
+     - the reset checks, recovery after each, exact traffic at the end
+     - R7, S1
+   * - ``mode_switch``
+     - full to lite to full with ingest paused, the PLL stopped and
+       restarted, then a core reset in lite with the PLL stopped
+     - no reset, no frame lost, ``STATUS.core_clk_sel`` follows
+     - R5, S1
+   * - ``random``
+     - random frames of all kinds on both ports with random gaps,
+       back-pressure and error responses, the register map
+     - all checks
+     - R8
+
+The sweeps of ``reset_min`` across the crossing into ``fab_clk`` start from
+the latency of one frame, measured at the start of the sweep. A start state
+that is random in the block itself needs the simulator's random
+initialization, ``+verilator+rand+reset+2`` with Verilator, in the run's
+arguments.
+
+The testbench does not cover R6, R9, R11, R12 and S4. The design review
+assigns them to the scan shift simulation, the skew and insertion script and
+the timing reports, and it names the four-state reset simulation for R5, R8
+and S1 besides these runs. The width of the pulses on the core clock mux
+output during a mode switch is not visible at the ports and is left to the
+mode-switch simulation script.
+
+Running
+=======
+
+From the root of the repository, with the simulation models of the kit's
+standard cells added to the file list::
+
+   python3 model/gen_cases.py --out tests/cases
+   verilator --binary --timing --top-module vrx_tb rtl/models/*.v rtl/*.v tb/vrx_tb.sv
+   obj_dir/Vvrx_tb +test=workload +period_ns=0.678
+
+``+verbose`` prints each command as it runs. The testbench writes no files,
+and its random choices come from its own generators with fixed seeds.
