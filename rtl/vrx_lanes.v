@@ -302,9 +302,11 @@ module vrx_lanes #(
   end
 
   // an empty slice is a whole segment without bytes, and the byte turn
-  // taken from registers must match the offset of the held bytes
+  // taken from registers must match the offset of the held bytes. Both are
+  // checked only outside the root reset, because the reset stage holds no
+  // known value before the first edge.
   always @(posedge gated_clock) begin
-    if (load) begin
+    if (load & ~reset_root) begin
       assert (!(choice ? slice1_empty : slice0_empty) || (load_count == 7'd0 && load_first && load_last)) else $error("lanes: empty slice with bytes or inside a segment");
       assert (load_offset[2:0] == byte_turn) else $error("lanes: byte turn %0d for offset %0d", byte_turn, load_offset);
     end

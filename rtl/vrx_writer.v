@@ -328,12 +328,14 @@ module vrx_writer #(
     end
   end
 
-  // a record whose tag differs from its verdict's is a fault upstream
+  // a record whose tag differs from its verdict's is a fault upstream. Both
+  // checks wait for the root reset to end, because the reset stage holds no
+  // known value before the first edge.
   always @(posedge gated_clock) begin
-    if (job_load) begin
+    if (job_load & ~reset_root) begin
       assert (head_tag == verdict_head_tag) else $error("writer %0d: segment tag %0d joined verdict tag %0d", PORT, head_tag, verdict_head_tag);
     end
-    if (accept) begin
+    if (accept & ~reset_root) begin
       assert (chunk_empty == (chunk_count == 6'd0)) else $error("writer %0d: empty flag and byte count disagree", PORT);
     end
   end
@@ -352,9 +354,15 @@ module vrx_writer #(
     .head      (segment_head)
   );
 
+  // the verdicts of the port share one output of the context engine, so a full
+  // buffer here would hold back the other port's verdicts and the jobs that free
+  // pages. Five covers every frame whose header can pass while its last segment
+  // waits for a page: one here and one each in the parser output, the lane slice
+  // and the two lane chunks.
   vrx_writer_fifo #(
     .WIDTH      (157),
-    .DEPTH_BITS (2)
+    .DEPTH_BITS (3),
+    .DEPTH      (5)
   ) u_verdicts (
     .clock     (gated_clock),
     .reset     (reset),

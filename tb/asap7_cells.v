@@ -53,6 +53,16 @@ module DFFASRHQNx1_ASAP7_75t_R (
 
   reg state;
 
+  // a clear or set held from time zero has no falling edge to react to
+  initial begin
+    #0;
+    if (!RESETN) begin
+      state = 1'b0;
+    end else if (!SETN) begin
+      state = 1'b1;
+    end
+  end
+
   always @(posedge CLK or negedge RESETN or negedge SETN) begin
     if (!RESETN) begin
       state <= 1'b0;
