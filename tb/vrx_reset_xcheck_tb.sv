@@ -1,0 +1,140 @@
+`timescale 1ns/1ps
+
+module vrx_reset_xcheck_tb;
+
+  reg core_pll_clk = 1'b0;
+  reg serdes_clk = 1'b0;
+  reg mac_clk = 1'b0;
+  reg fab_clk = 1'b0;
+  reg apb_clk = 1'b0;
+  reg scan_clk = 1'b0;
+  reg core_clk_sel = 1'b0;
+  reg pll_running = 1'b1;
+  reg rst_core_n = 1'b0;
+  reg rst_mac_n = 1'b0;
+  reg rst_fab_n = 1'b0;
+  reg rst_apb_n = 1'b0;
+
+  wire        rx0_tready;
+  wire        rx1_tready;
+  wire [31:0] axi_awaddr;
+  wire [7:0]  axi_awlen;
+  wire [2:0]  axi_awsize;
+  wire [1:0]  axi_awburst;
+  wire        axi_awvalid;
+  wire [255:0] axi_wdata;
+  wire [31:0] axi_wstrb;
+  wire        axi_wlast;
+  wire        axi_wvalid;
+  wire        axi_bready;
+  wire [31:0] apb_prdata;
+  wire        apb_pready;
+  wire        apb_pslverr;
+  wire [15:0] scan_out;
+
+  integer errors = 0;
+
+  always #0.339 core_pll_clk = pll_running ? ~core_pll_clk : 1'b0;
+  always #0.6206 serdes_clk = ~serdes_clk;
+  always #1.5515 mac_clk = ~mac_clk;
+  always #0.5 fab_clk = ~fab_clk;
+  always #5 apb_clk = ~apb_clk;
+
+  vrx_top dut (
+    .core_pll_clk (core_pll_clk),
+    .serdes_clk   (serdes_clk),
+    .core_clk_sel (core_clk_sel),
+    .mac_clk      (mac_clk),
+    .fab_clk      (fab_clk),
+    .apb_clk      (apb_clk),
+    .scan_clk     (scan_clk),
+    .rst_core_n   (rst_core_n),
+    .rst_mac_n    (rst_mac_n),
+    .rst_fab_n    (rst_fab_n),
+    .rst_apb_n    (rst_apb_n),
+    .rx0_tdata    (512'd0),
+    .rx0_tkeep    (64'd0),
+    .rx0_tlast    (1'b0),
+    .rx0_tuser    (1'b0),
+    .rx0_tvalid   (1'b0),
+    .rx0_tready   (rx0_tready),
+    .rx1_tdata    (512'd0),
+    .rx1_tkeep    (64'd0),
+    .rx1_tlast    (1'b0),
+    .rx1_tuser    (1'b0),
+    .rx1_tvalid   (1'b0),
+    .rx1_tready   (rx1_tready),
+    .axi_awaddr   (axi_awaddr),
+    .axi_awlen    (axi_awlen),
+    .axi_awsize   (axi_awsize),
+    .axi_awburst  (axi_awburst),
+    .axi_awvalid  (axi_awvalid),
+    .axi_awready  (1'b1),
+    .axi_wdata    (axi_wdata),
+    .axi_wstrb    (axi_wstrb),
+    .axi_wlast    (axi_wlast),
+    .axi_wvalid   (axi_wvalid),
+    .axi_wready   (1'b1),
+    .axi_bresp    (2'd0),
+    .axi_bvalid   (1'b0),
+    .axi_bready   (axi_bready),
+    .apb_psel     (1'b0),
+    .apb_penable  (1'b0),
+    .apb_pwrite   (1'b0),
+    .apb_paddr    (12'd0),
+    .apb_pwdata   (32'd0),
+    .apb_prdata   (apb_prdata),
+    .apb_pready   (apb_pready),
+    .apb_pslverr  (apb_pslverr),
+    .test_mode    (1'b0),
+    .scan_en      (1'b0),
+    .scan_in      (16'd0),
+    .scan_out     (scan_out)
+  );
+
+  wire [9:0] control = {rx0_tready, rx1_tready, axi_awvalid, axi_wvalid, axi_wlast, axi_bready,
+                        apb_pready, apb_pslverr, dut.core_clock, dut.core_reset_root};
+
+  task check_known(input [8*24-1:0] label);
+    begin
+      if ($isunknown(control)) begin
+        $display("XCHECK ERROR %0s: control outputs %b at %0t", label, control, $time);
+        errors = errors + 1;
+      end
+    end
+  endtask
+
+  // resets at their minimum lengths, then released in turn
+  initial begin
+    #50;
+    rst_apb_n = 1'b1;
+    #1 rst_mac_n = 1'b1;
+    #1 rst_fab_n = 1'b1;
+    #1 rst_core_n = 1'b1;
+    #3000;
+    check_known("after reset, pll");
+
+    // core reset with the pll stopped and the serdes side selected
+    pll_running = 1'b0;
+    core_clk_sel = 1'b1;
+    #20 rst_core_n = 1'b0;
+    #10 rst_core_n = 1'b1;
+    #3000;
+    check_known("after reset, serdes");
+
+    if (errors == 0) begin
+      $display("XCHECK PASS");
+    end else begin
+      $display("XCHECK FAIL %0d", errors);
+    end
+    $finish;
+  end
+
+  // sampled on every fab edge once reset has acted
+  always @(posedge fab_clk) begin
+    if ($time > 2000 && $time < 3020) begin
+      check_known("steady, pll");
+    end
+  end
+
+endmodule
