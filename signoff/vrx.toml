@@ -130,10 +130,10 @@ reason = "port enable bits, applied by the mac side at a frame boundary"
 
 # scan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement; test_mode is 0 in functional use and only opens the clock gates and selects scan_clk"
 
 [[allow]]
 what = "constant_output"
