@@ -225,8 +225,17 @@ module vrx_ingest #(
   wire       take = out_valid & beat_ready;
   wire       out_load = ram_valid & (~out_valid | beat_ready);
   wire [6:0] read_pointer_next = read_pointer + 7'd1;
-  wire [6:0] read_gray_next = read_pointer_next ^ (read_pointer_next >> 1);
-  wire [6:0] read_gray_after = core_clear ? 7'd0 : read ? read_gray_next : read_gray;
+
+  // the gray pointer one read ahead is kept in a register of its own, so the
+  // empty compares take registers only and the read decision just selects one
+  reg  [6:0] read_gray_ahead;
+  wire [6:0] read_pointer_ahead = read_pointer + 7'd2;
+  wire [6:0] read_gray_ahead_next = read_pointer_ahead ^ (read_pointer_ahead >> 1);
+  wire [6:0] read_gray_after = core_clear ? 7'd0 : read ? read_gray_ahead : read_gray;
+  wire [6:0] read_gray_ahead_after = core_clear ? 7'd1 : read ? read_gray_ahead_next : read_gray_ahead;
+  wire       empty_after_clear = write_gray_sync == 7'd0;
+  wire       empty_after_read = write_gray_sync == read_gray_ahead;
+  wire       empty_after_wait = write_gray_sync == read_gray;
 
   // a core side cut by a mac reset ends its frame with an empty last beat
   wire       cut_load = core_clear & frame_active;
@@ -238,6 +247,7 @@ module vrx_ingest #(
     if (reset) begin
       read_pointer <= 7'd0;
       read_gray <= 7'd0;
+      read_gray_ahead <= 7'd1;
       empty <= 1'b1;
       ram_valid <= 1'b0;
       out_valid <= 1'b0;
@@ -250,9 +260,9 @@ module vrx_ingest #(
         read_pointer <= read_pointer_next;
       end
       read_gray <= read_gray_after;
+      read_gray_ahead <= read_gray_ahead_after;
 
-      // compared with a pointer one cycle old, which keeps the compare off the read enable
-      empty <= write_gray_sync == read_gray_after;
+      empty <= core_clear ? empty_after_clear : read ? empty_after_read : empty_after_wait;
 
       if (read) begin
         ram_valid <= 1'b1;

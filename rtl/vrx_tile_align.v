@@ -10,7 +10,7 @@ module vrx_tile_align (
   input      [4:0]   in_shift,
 
   output reg         middle_valid,
-  output reg         middle_first,
+  output reg         middle_start,
   output reg         middle_last,
   output reg         middle_flush,
   output reg [4:0]   middle_shift,
@@ -38,14 +38,17 @@ module vrx_tile_align (
     endcase
   end
 
+  // the row start is kept apart from the valid flag, since it steers most
+  // of the burst split and takes no gate behind its register
   always @(posedge clock) begin
     if (reset) begin
       middle_valid <= 1'b0;
+      middle_start <= 1'b0;
     end else begin
       middle_valid <= in_valid;
+      middle_start <= in_valid & in_first;
     end
     middle_data <= coarse;
-    middle_first <= in_first;
     middle_last <= in_last;
     middle_flush <= in_flush;
     middle_shift <= in_shift;

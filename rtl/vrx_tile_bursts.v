@@ -3,7 +3,7 @@ module vrx_tile_bursts (
   input             reset,
 
   input             word_valid,
-  input             word_first,
+  input             word_start,
   input             word_last,
   input             word_flush,
   input      [4:0]  word_shift,
@@ -53,9 +53,15 @@ module vrx_tile_bursts (
   wire       beats_down = whole_words & aligned;
   wire       beats_up = ~whole_words & tail_over;
 
+  // the three candidate counts are formed beside the tail sum, which then
+  // only selects one, to keep the sum and the carry chain apart
+  wire [11:0] word_count_minus_one = {1'b0, fetched_bytes[15:5]};
+  wire [11:0] beats_fewer = word_count_minus_one - 12'd1;
+  wire [11:0] beats_more = word_count_minus_one + 12'd1;
+
   // the next rows wait in two registers, so that a row can start in every
   // cycle and its beat count is ready by then
-  wire row_start = word_valid & word_first;
+  wire row_start = word_start;
   wire ahead_load = fetched_valid & (~ahead_valid | row_start);
   wire fetch = row_valid & (~fetched_valid | ahead_load);
 
@@ -74,7 +80,7 @@ module vrx_tile_bursts (
     if (ahead_load) begin
       ahead_address <= fetched_address[31:5];
       ahead_page_next <= fetched_address[31:12] + 20'd1;
-      ahead_beats_minus_one <= {1'b0, fetched_bytes[15:5]} + {{11{beats_down}}, beats_down | beats_up};
+      ahead_beats_minus_one <= beats_down ? beats_fewer : beats_up ? beats_more : word_count_minus_one;
       ahead_end <= tail_sum[4:0] - 5'd1;
     end
   end

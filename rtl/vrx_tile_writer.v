@@ -198,7 +198,7 @@ module vrx_tile_writer (
 
   // realignment to the destination
   wire         middle_valid;
-  wire         middle_first;
+  wire         middle_start;
   wire         middle_last;
   wire         middle_flush;
   wire [4:0]   middle_shift;
@@ -224,7 +224,7 @@ module vrx_tile_writer (
     .in_flush     (packed_flush),
     .in_shift     (packed_shift),
     .middle_valid (middle_valid),
-    .middle_first (middle_first),
+    .middle_start (middle_start),
     .middle_last  (middle_last),
     .middle_flush (middle_flush),
     .middle_shift (middle_shift),
@@ -239,7 +239,7 @@ module vrx_tile_writer (
     .clock          (pipe_clock),
     .reset          (reset),
     .word_valid     (middle_valid),
-    .word_first     (middle_first),
+    .word_start     (middle_start),
     .word_last      (middle_last),
     .word_flush     (middle_flush),
     .word_shift     (middle_shift),

@@ -13,20 +13,21 @@ module vrx_xing_reset (
   output b_clear
 );
 
-  localparam [2:0] A_RUN = 3'd0;
-  localparam [2:0] A_DRAIN = 3'd1;
-  localparam [2:0] A_STOP = 3'd2;
-  localparam [2:0] A_CLEARED = 3'd3;
-  localparam [2:0] A_RELEASE = 3'd4;
+  localparam [1:0] A_RUN = 2'd0;
+  localparam [1:0] A_STOP = 2'd1;
+  localparam [1:0] A_CLEARED = 2'd2;
+  localparam [1:0] A_RELEASE = 2'd3;
 
   localparam [1:0] B_RUN = 2'd0;
   localparam [1:0] B_STOP = 2'd1;
   localparam [1:0] B_CLEARED = 2'd2;
 
-  reg  [2:0] a_state;
+  reg  [1:0] a_state;
   reg        a_request;
   reg        a_clear_pulse;
+  reg        a_partner_reset_late;
   wire       a_partner_reset_sync;
+  wire       a_partner_in_reset;
   wire       a_peer_request;
   wire       a_peer_acknowledge;
 
@@ -34,7 +35,9 @@ module vrx_xing_reset (
   reg        b_request;
   reg        b_acknowledge;
   reg        b_clear_pulse;
+  reg        b_partner_reset_late;
   wire       b_partner_reset_sync;
+  wire       b_partner_in_reset;
   wire       b_peer_request;
 
   // side a synchronizers
@@ -61,35 +64,35 @@ module vrx_xing_reset (
     .data_out (a_peer_acknowledge)
   );
 
+  // the partner's reset counts one cycle longer for leaving a round, so the
+  // partner's request, raised in the second cycle of its reset, is seen first
+  // even when the two synchronizers resolve a cycle apart
+  always @(posedge a_clock) begin
+    a_partner_reset_late <= a_partner_reset_sync;
+  end
+
+  assign a_partner_in_reset = a_partner_reset_sync | a_partner_reset_late;
+
   // side a handshake
-  // the request falls only after the acknowledge has been seen high, and
-  // rises only after it has been seen low, so a reset never cuts a round
-  // short and an acknowledge in flight always answers the current request.
-  // a reset therefore chooses its state from the acknowledge alone: with
-  // the acknowledge high it drops the request and waits for it to fall,
-  // otherwise it raises the request.
+  // a reset holds the request high whatever its earlier value, so the
+  // request never falls before the acknowledge has answered it. the reset
+  // clears the pointers, so an acknowledge already seen lets side a wait as
+  // cleared; otherwise it waits for the acknowledge.
   // the pointers clear one cycle before the request falls, so side b
   // never runs on a pointer that has not yet cleared.
   always @(posedge a_clock) begin
     a_clear_pulse <= 1'b0;
     if (a_reset) begin
+      a_request <= 1'b1;
       if (a_peer_acknowledge) begin
-        a_state <= A_DRAIN;
-        a_request <= 1'b0;
+        a_state <= A_CLEARED;
       end else begin
         a_state <= A_STOP;
-        a_request <= 1'b1;
       end
     end else begin
       case (a_state)
         A_RUN: begin
           if (a_peer_request || a_partner_reset_sync) begin
-            a_state <= A_STOP;
-            a_request <= 1'b1;
-          end
-        end
-        A_DRAIN: begin
-          if (!a_peer_acknowledge) begin
             a_state <= A_STOP;
             a_request <= 1'b1;
           end
@@ -101,14 +104,14 @@ module vrx_xing_reset (
           end
         end
         A_CLEARED: begin
-          if (!a_clear_pulse && !a_peer_request && a_peer_acknowledge) begin
+          if (!a_clear_pulse && !a_peer_request && !a_partner_in_reset && a_peer_acknowledge) begin
             a_state <= A_RELEASE;
             a_request <= 1'b0;
           end
         end
         default: begin
           if (!a_peer_acknowledge) begin
-            if (a_peer_request || a_partner_reset_sync) begin
+            if (a_peer_request || a_partner_in_reset) begin
               a_state <= A_STOP;
               a_request <= 1'b1;
             end else begin
@@ -138,12 +141,23 @@ module vrx_xing_reset (
     .data_out (b_peer_request)
   );
 
+  always @(posedge b_clock) begin
+    if (b_reset) begin
+      b_partner_reset_late <= 1'b1;
+    end else begin
+      b_partner_reset_late <= b_partner_reset_sync;
+    end
+  end
+
+  assign b_partner_in_reset = b_partner_reset_sync | b_partner_reset_late;
+
   // side b handshake
-  // the request is high whenever side b waits to clear, whether for its own
-  // reset or for its partner, and falls only once side b has cleared. side a
-  // may finish a round on an acknowledge that side b gave before it saw the
-  // request fall and rise again, and this request then starts the round that
-  // side b still waits for.
+  // the request is high whenever side b waits to clear, for its own reset or
+  // its partner's, and falls once side b has cleared. side a may end a round
+  // on an acknowledge given before side b saw the request fall and rise
+  // again, and this request then starts the round that side b still needs.
+  // side b leaves the cleared state only once side a is out of reset, since
+  // the request of side a is defined only from the second cycle of its reset.
   // in a reset the acknowledge falls one cycle after the request rises,
   // so side a sees the request no later than the falling acknowledge.
   always @(posedge b_clock) begin
@@ -171,7 +185,7 @@ module vrx_xing_reset (
         default: begin
           if (b_clear_pulse) begin
             b_acknowledge <= 1'b1;
-          end else if (!b_peer_request) begin
+          end else if (!b_peer_request && !b_partner_in_reset) begin
             b_state <= B_RUN;
             b_acknowledge <= 1'b0;
           end
