@@ -58,7 +58,8 @@ holds hexadecimal fields separated by spaces that ``$readmemh`` reads.
    * - ``NAME.cmd.hex``
      - commands of the run: code, flags and three arguments
    * - ``NAME.rx0.hex``, ``NAME.rx1.hex``
-     - beats of each port: flags (``tlast``, ``tuser``), ``tkeep``, ``tdata``
+     - beats of each port: flags (``tlast``, ``tuser``), byte count, which
+       gives ``tkeep``, and ``tdata``
    * - ``NAME.mem.hex``
      - expected frame store: set, 32-byte aligned address, byte mask, data
    * - ``NAME.burst.hex``
@@ -159,12 +160,13 @@ failed at least once.
 Figures
 -------
 
-The workload run prints two figures. ``line_rate_pct`` is the share of the
-frames offered at line rate that the ports took in time. A frame counts as
-lost when its first beat is taken more than the line time of one maximum
-frame (1538 bytes, 123 ns) after its slot, as a MAC with that much buffering
-would drop it. The frame is still sent, so that the other checks stay exact,
-and the schedule moves on as if it had been dropped.
+The workload run prints two figures and fails when either misses the
+specification. ``line_rate_pct`` is the share of the frames offered at line
+rate that the ports took in time, and it must be 100. A frame counts as lost
+when its first beat is taken more than the line time of one maximum frame
+(1538 bytes, 123 ns) after its slot, as a MAC with that much buffering would
+drop it. The frame is still sent, so that the other checks stay exact, and
+the schedule moves on as if it had been dropped.
 
 ``header_cycles`` is measured over a saturating burst. Each port sends 20
 rounds of 36 frames back to back at the ``mac_clk`` rate, each round the
@@ -177,7 +179,10 @@ records (accepted, error, length and no-flow verdicts) of 16 rounds of both
 ports. The lookup takes the ports in turn, so each port's window holds as
 many records of the other port as of its own. The write times are taken on
 ``fab_clk`` edges, which limits the accuracy to about 0.05% over the window
-of 3 us, and the figure is printed with two decimals.
+of 3 us, and the figure is printed with two decimals. The run fails when the
+window is longer than four core cycles a record by more than two ``fab_clk``
+periods. A lookup that moves a record to its result stage only after the
+previous result has left gives 8.00.
 
 Runs
 ====
@@ -196,7 +201,7 @@ four domains, except ``reset_min``.
    * - ``workload``
      - both ports at line rate in full with frames of one to three rows, the
        smallest frames and 64-byte frames, then the saturating burst
-     - all checks, ``line_rate_pct`` and ``header_cycles``
+     - all checks, ``line_rate_pct`` 100 and ``header_cycles`` at most 4
      - R3, R10
    * - ``lite``
      - SerDes clock, PLL stopped, port 0 at line rate, a frame waiting on the
@@ -217,14 +222,20 @@ four domains, except ``reset_min``.
      - every verdict, the table read back, contexts
      - R1
    * - ``geometry``
-     - a tile moved while its flow has traffic, clipping at the tile width
-       and height, rows that wrap at the top of the address space
+     - a tile moved while its flow has traffic (the new words are staged
+       first and ``FLOW_CMD`` is written 20 ns after the flow's frames
+       start), clipping at the tile width and height, rows that wrap at the
+       top of the address space
      - each frame wholly in the old or the new layout, context words
      - R4
    * - ``axi_stress``
-     - rows of up to 1,100 bytes across 4 KiB boundaries, heavy random
-       back-pressure, error responses
-     - burst split, strobes, ``AXI_ERRORS``
+     - rows across 4 KiB boundaries, heavy random back-pressure, error
+       responses, both ports back to back with rows on port 1 whose last
+       word starts a page and one-word rows on port 0, so that both writers
+       write next-pointer entries in one cycle, now and then a third row
+       whose length has bit 9 set
+     - burst split, strobes, ``AXI_ERRORS``, every row read from its own
+       pages
      -
    * - ``pool_exhaust``
      - frames of two 4,000-byte rows back to back with the frame store held
@@ -241,10 +252,12 @@ four domains, except ``reset_min``.
      - R7, S2
    * - ``reset_idle``
      - each reset alone with the block idle, frames waiting at the port as
-       it ends, an APB access that starts during a long core reset, a core
-       reset with the PLL stopped and ``core_clk_sel`` 1
+       it ends, an APB access that starts during a long core reset, table
+       commands written before ``STATUS.init_done``, a core reset with the
+       PLL stopped and ``core_clk_sel`` 1
      - exact traffic after each reset, registers kept or cleared, the access
-       waits and ends normally
+       waits and ends normally, the early commands applied after the
+       initialization
      - R5, R7, S1, S3
    * - ``reset_min``
      - all four resets at their minimum lengths from a random start, together
@@ -255,8 +268,10 @@ four domains, except ``reset_min``.
      - R7, S1
    * - ``mode_switch``
      - full to lite to full with ingest paused, the PLL stopped and
-       restarted, then a core reset in lite with the PLL stopped
-     - no reset, no frame lost, ``STATUS.core_clk_sel`` follows
+       restarted, then a core reset in lite with the PLL stopped and table
+       commands written before ``STATUS.init_done``
+     - no reset, no frame lost, ``STATUS.core_clk_sel`` follows, the early
+       commands applied after the initialization
      - R5, S1
    * - ``random``
      - random frames of all kinds on both ports with random gaps,
@@ -269,6 +284,31 @@ the latency of one frame, measured at the start of the sweep. A start state
 that is random in the block itself needs the simulator's random
 initialization, ``+verilator+rand+reset+2`` with Verilator, in the run's
 arguments.
+
+The early table commands of ``reset_idle`` and ``mode_switch`` follow a core
+reset at once. The first command writes a bucket, the next access rewrites
+``TABLE_ADDR``, and a table read then waits with ``PREADY`` low until the
+write has been applied. Read back afterwards, ``TABLE_LO`` and ``TABLE_HI``
+hold 0 from the other bucket and then the written entry. The sequence needs
+five accesses before ``STATUS.init_done``, which take about 70 ns each in
+``reset_idle``, and the table clear alone takes 1,024 core cycles (694 ns in
+full, 1.27 us in lite).
+
+In ``axi_stress`` a writer's link to the last page of a segment meets the
+other writer's next-pointer write only when both come in the same cycle,
+which the ports do not control. A monitor added to a scratch copy of the RTL
+counted three such cycles in the run. A change of timing inside the block can
+move them, and the run then still passes but no longer makes both writers
+wait on each other.
+
+Two behaviours inside the block change nothing at the ports, and no run shows
+them. An ingest FIFO whose core side reads a word only every second cycle
+still reads 737 M words/s in full and 403 M words/s in lite, more than the
+322 M beats/s that one beat each ``mac_clk`` cycle brings, so only the
+latency grows, and the specification does not bound it. A pool macro that
+stays enabled while its bank is idle repeats the bank's last access, which
+writes the same word to the same row again or reads data that the read
+select discards.
 
 The testbench does not cover R6, R9, R11, R12 and S4. The design review
 assigns them to the scan shift simulation, the skew and insertion script and

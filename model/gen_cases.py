@@ -97,6 +97,22 @@ SATURATING_ROUNDS = 20
 SATURATED_FROM = 3
 SATURATED_ROUNDS = 16
 
+# the header path takes one header record every four core cycles
+HEADER_CYCLES = 4
+
+# geometry: time from the start of the moved flow's frames to the command write
+GEOMETRY_DELAY_NS = 20
+
+# FIGURE_LINE flags
+REQUIRE_LINE_RATE = 1
+
+# axi_stress: rows whose last word starts a page (1 to 32 bytes past a page boundary),
+# short rows of one word, and the size of the traffic
+PAGE_END_ROWS = [260, 265, 270, 275, 280, 285, 515, 520, 530, 540]
+SHORT_ROWS = [5, 10, 20, 30]
+AXI_STRESS_FRAMES = 20
+AXI_STRESS_REPEAT = 8
+
 
 def multicast_group(rng):
     return (239 << 24) | (rng.randrange(256) << 16) | (rng.randrange(256) << 8) | rng.randrange(1, 255)
@@ -268,12 +284,16 @@ class Case:
         self.staged.pop(model.TABLE_LO, None)
         self.staged.pop(model.TABLE_HI, None)
 
-    def geometry_command(self, flow, geometry, model_update=True):
+    def stage_geometry(self, geometry):
         word0, word1 = geometry.words()
         self.stage(model.GEOM0_LO, word0 & model.MASK32)
         self.stage(model.GEOM0_HI, word0 >> 32)
         self.stage(model.GEOM1_LO, word1 & model.MASK32)
         self.stage(model.GEOM1_HI, word1 >> 32)
+
+    def geometry_command(self, flow, geometry, model_update=True):
+        word0, word1 = geometry.words()
+        self.stage_geometry(geometry)
         self.apb_write(model.FLOW_CMD, (model.FLOW_OP_GEOMETRY << 8) | flow)
         if model_update:
             self.block.geometry_command(flow, word0, word1)
@@ -281,8 +301,9 @@ class Case:
     def install(self, flows, bucket_of=None):
         for flow in flows:
             buckets = model.buckets(flow.group, flow.udp_port)
-            bucket = bucket_of[flow.id] if bucket_of else next(b for b in buckets if not self.block.table[b] >> 63)
-            self.table_write(bucket, flow.entry())
+            if not any(self.block.table[b] == flow.entry() for b in buckets):
+                bucket = bucket_of[flow.id] if bucket_of else next(b for b in buckets if not self.block.table[b] >> 63)
+                self.table_write(bucket, flow.entry())
             self.geometry_command(flow.id, flow.geometry)
         self.wait_commands()
 
@@ -351,8 +372,7 @@ class Case:
             chunk = data[start:start + 64]
             last = start + 64 >= len(data)
             flags = (1 if last else 0) | (2 if last and error else 0)
-            keep = (1 << len(chunk)) - 1
-            lines.append("%x %x %x" % (flags, keep, int.from_bytes(chunk, "little")))
+            lines.append("%x %x %x" % (flags, len(chunk), int.from_bytes(chunk, "little")))
         self.beats[port] += lines
 
     def send(self, frames0=(), frames1=(), pacing=RANDOM_GAPS, repeat=1, background=False, model_run=True):
@@ -573,7 +593,7 @@ def run_workload():
         blocks.append(frames)
     case.command(FIGURE_LINE, a=1)
     case.send(blocks[0], blocks[1], pacing=LINE_RATE, repeat=4)
-    case.command(FIGURE_LINE)
+    case.command(FIGURE_LINE, x=REQUIRE_LINE_RATE)
     case.quiet()
 
     # saturating burst: smallest frames between cut 64-byte frames, both ports back to back,
@@ -597,7 +617,7 @@ def run_workload():
         case.command(WATCH, x=2 * port + 1, a=first_row, b=SATURATED_FROM + SATURATED_ROUNDS)
     case.send(burst[0], burst[1], pacing=BACK_TO_BACK, repeat=SATURATING_ROUNDS)
     case.quiet()
-    case.command(FIGURE_HEADER, a=SATURATED_ROUNDS, b=SATURATING_ROUNDS)
+    case.command(FIGURE_HEADER, a=SATURATED_ROUNDS, b=SATURATING_ROUNDS, c=HEADER_CYCLES)
     finish(case, contexts=[flow.id for flow in flows + burst_flows], pool=False)
     return case
 
@@ -612,7 +632,7 @@ def run_lite():
     case.apb_write(model.CTRL, 1)
     case.use_set(0)
     case.expect([0])
-    frames = video_frames(flows, 30, rng, smallest_share=0.2, plain_share=0.1, budget=300)
+    frames = video_frames(flows, 24, rng, smallest_share=0.2, plain_share=0.1, budget=300)
     held = make_flow(case, 30, 1, 64, 2)
     case.send((), [(held.frame(count=1), False)], pacing=BACK_TO_BACK, background=True, model_run=False)
     case.send(frames, (), pacing=LINE_RATE)
@@ -877,8 +897,10 @@ def run_geometry():
     case.apb_write(model.CTRL, 3)
     case.use_set(0)
     case.expect([0])
-    frames0 = [(clip.frame(count=3, budget=600), False) for _ in range(8)]
-    frames1 = [(wrap.frame(count=2, budget=800), False) for _ in range(4)]
+    frames0 = [(clip.frame(count=3, budget=600), False) for _ in range(6)]
+    # rows at and past the tile height write nothing
+    frames0.append((clip.frame(rows=[(100, 7, 0), (100, 8, 0), (100, 11, 40)], marker=False), False))
+    frames1 = [(wrap.frame(count=2, budget=800), False) for _ in range(3)]
     case.send(frames0, frames1, pacing=RANDOM_GAPS)
 
     # move a tile while its flow has traffic: each frame lands wholly in the old or the new layout
@@ -908,9 +930,11 @@ def run_geometry():
         case.pages += model.segment_pages(data)
         case.encode(0, data, error)
     case.expect([0] + [1 + split for split in range(len(built) + 1)])
+    # the staged words are copied only by the command, which is written once the frames flow
+    case.stage_geometry(new_geometry)
     case.command(SEND, x=RANDOM_GAPS | BACKGROUND, a=len(built), b=0, c=1)
     case.estimate_ns += 3000
-    case.wait_ns(300)
+    case.wait_ns(GEOMETRY_DELAY_NS)
     moved.geometry = new_geometry
     case.geometry_command(moved.id, new_geometry, model_update=False)
     case.send_wait()
@@ -937,21 +961,38 @@ def run_axi_stress():
     flows = []
     for index in range(6):
         base = 0x40000000 + index * 0x100000 + rng.choice([0x0, 0xFE0, 0xF00, 0x7F0])
-        flows.append(make_flow(case, 70 + index, index % 2, rng.choice([400, 520, 560]), 3,
-                               base=(base, base + 0x40000), stride=rng.choice([0x1000, 0x1004, 0x0FF6, 0x2008]),
-                               tile_offset=rng.randrange(0, 0x1000)))
+        flows.append(make_flow(case, 70 + index, index % 2, 480, 20, base=(base, base + 0x40000),
+                               stride=rng.choice([0x1000, 0x1004, 0x0FF6, 0x2008]), tile_offset=rng.randrange(0, 0x1000)))
     case.install(flows)
     case.apb_write(model.CTRL, 3)
-    case.command(AXI_MODE, a=(90) | (110 << 8) | (40 << 16) | (12 << 24), b=7)
+    case.command(AXI_MODE, a=(140) | (60 << 8) | (40 << 16) | (40 << 24), b=7)
     case.use_set(0)
     case.expect([0])
+
+    # rows on port 1 end one word into a new page, so that the writer's link to that
+    # page comes with the end of the segment, while port 0 closes one-word segments
+    # and the two writers meet at the next-pointer port
     frames = [[], []]
     for port in range(2):
         own = [flow for flow in flows if flow.port == port]
-        for _ in range(8):
+        for number in range(AXI_STRESS_FRAMES):
             flow = rng.choice(own)
-            frames[port].append((flow.frame(count=rng.randrange(1, 4), budget=1100), False))
-    case.send(frames[0], frames[1], pacing=RANDOM_GAPS)
+            if port == 1:
+                lengths = [rng.choice(PAGE_END_ROWS) for _ in range(rng.randrange(1, 4))]
+            elif number % 6 == 5:
+                # a long third row, whose length has bit 9 set
+                lengths = [rng.choice(SHORT_ROWS), rng.choice(SHORT_ROWS), rng.choice([515, 520, 530, 540])]
+            else:
+                lengths = [rng.choice(SHORT_ROWS) for _ in range(rng.randrange(2, 4))]
+            rows = []
+            for length in lengths:
+                if flow.offset + length // model.GROUP_BYTES * 2 > flow.width:
+                    flow.offset = 0
+                    flow.row += 1
+                rows.append((length, flow.row, flow.offset))
+                flow.offset += length // model.GROUP_BYTES * 2
+            frames[port].append((flow.frame(rows=rows, marker=False), False))
+    case.send(frames[0], frames[1], pacing=BACK_TO_BACK, repeat=AXI_STRESS_REPEAT)
     finish(case, contexts=[flow.id for flow in flows])
     return case
 
@@ -998,7 +1039,7 @@ def run_mode_switch():
         batch = [[], []]
         for port in range(2):
             own = [flow for flow in flows if flow.port == port]
-            batch[port] = video_frames(own, 10, rng, smallest_share=0.2, plain_share=0.1, budget=200)
+            batch[port] = video_frames(own, 8, rng, smallest_share=0.2, plain_share=0.1, budget=200)
         batches.append(batch)
 
     # full, then pause in mid-traffic: frames not yet taken are held off, not lost
@@ -1037,7 +1078,7 @@ def run_mode_switch():
     case.command(CLOCK, x=PLL_CLOCK, a=0)
     case.wait_ns(20)
     case.reset(CORE)
-    after_core_reset(case, flows, enables=1)
+    after_core_reset(case, flows, enables=1, early=True)
     case.apb_read(model.STATUS, model.STATUS_CLOCK_SELECT, model.STATUS_CLOCK_SELECT)
     exact_phase(case, flows, 1, rng, frames_per_port=4, enables=1)
     return case
@@ -1094,7 +1135,7 @@ def run_random():
     frames = [[], []]
     for port in range(2):
         own = [flow for flow in flows if flow.port == port]
-        for _ in range(30):
+        for _ in range(24):
             roll = rng.random()
             flow = rng.choice(own)
             if roll < 0.08:
@@ -1153,17 +1194,37 @@ def disturbed_frames(flows, rng, count, budget=120):
     frames = [[], []]
     for port in range(2):
         own = [flow for flow in flows if flow.port == port]
-        frames[port].append((own[0].frame(count=2, budget=800, marker=False), False))
+        frames[port].append((own[0].frame(count=2, budget=500, marker=False), False))
         for _ in range(count - 1):
             flow = rng.choice(own)
             frames[port].append((flow.frame(count=rng.randrange(1, 3), budget=budget, marker=False), False))
     return frames
 
 
-def after_core_reset(case, flows, enables=3, written=None):
+def early_commands(case, flow):
+    """Table commands written before init_done, applied after the initialization.
+
+    The staged registers are rewritten at once, and a second command waits with
+    PREADY low until the first has been applied.
+    """
+    bucket = model.buckets(flow.group, flow.udp_port)[0]
+    case.table_write(bucket, flow.entry())
+    case.stage(model.TABLE_ADDR, (bucket + 1) & 0xFF)
+    case.apb_write(model.TABLE_CMD, 2)
+    case.wait_commands()
+    case.apb_read(model.TABLE_LO, 0)
+    case.apb_read(model.TABLE_HI, 0)
+    case.staged.pop(model.TABLE_LO, None)
+    case.staged.pop(model.TABLE_HI, None)
+    case.table_read(bucket)
+
+
+def after_core_reset(case, flows, enables=3, written=None, early=False):
     case.reset_core_model()
     # an access that starts before the APB side sees the reset may end with PSLVERR
     case.wait_ns(50)
+    if early:
+        early_commands(case, flows[0])
     case.wait_init()
     if written is None:
         case.apb_read(model.CTRL, 0)
@@ -1309,7 +1370,7 @@ def run_reset_idle():
     case.wait_ns(60)
     case.apb_read(model.CTRL, 0)
     case.command(RESET_WAIT)
-    after_core_reset(case, flows)
+    after_core_reset(case, flows, early=True)
     number += 1
 
     # core reset with the PLL stopped and the SerDes clock selected

@@ -248,6 +248,13 @@ module vrx_tb;
   int memory_line_count = 0;
   int burst_line_count = 0;
 
+  // a beat line holds the byte count, which gives tkeep
+  function automatic logic [579:0] beat_from_words(logic [511:0] flags, logic [511:0] count, logic [511:0] data);
+    logic [63:0] keep;
+    keep = count[6:0] >= 7'd64 ? 64'hFFFF_FFFF_FFFF_FFFF : (64'h1 << count[6:0]) - 64'h1;
+    return {flags[3:0], keep, data};
+  endfunction
+
   function automatic logic [579:0] beat_line(int port, int index);
     if (index < 0 || index >= BEATS)
       return '0;
@@ -308,12 +315,12 @@ module vrx_tb;
                          command_words[5 * index + 3], command_words[5 * index + 4]};
     $readmemh({base, ".rx0.hex"}, beat_words);
     for (int index = 0; index < BEATS; index++)
-      beats0[index] = {beat_words[3 * index][3:0], beat_words[3 * index + 1][63:0], beat_words[3 * index + 2]};
+      beats0[index] = beat_from_words(beat_words[3 * index], beat_words[3 * index + 1], beat_words[3 * index + 2]);
     for (int index = 0; index < 3 * BEATS; index++)
       beat_words[index] = '0;
     $readmemh({base, ".rx1.hex"}, beat_words);
     for (int index = 0; index < BEATS; index++)
-      beats1[index] = {beat_words[3 * index][3:0], beat_words[3 * index + 1][63:0], beat_words[3 * index + 2]};
+      beats1[index] = beat_from_words(beat_words[3 * index], beat_words[3 * index + 1], beat_words[3 * index + 2]);
     $readmemh({base, ".mem.hex"}, memory_words);
     for (int index = 0; index < MEMORY_LINES; index++)
       memory_lines[index] = {memory_words[4 * index][7:0], memory_words[4 * index + 1][31:0],
@@ -1534,8 +1541,11 @@ module vrx_tb;
             line_lost = 0;
           end else if (line_offered == 0)
             fail("no frame was offered at line rate");
-          else
+          else begin
             $display("FIGURE line_rate_pct %0.2f", 100.0 * (line_offered - line_lost) / line_offered);
+            if (x[0] && line_lost > 0)
+              fail($sformatf("%0d of %0d frames offered at line rate were not taken in time", line_lost, line_offered));
+          end
         end
         OP_FIGURE_HEADER: begin
           // the lookup takes the ports in turn, so each port's window holds as many records of the other
@@ -1556,6 +1566,10 @@ module vrx_tb;
             $display("saturating burst: %0d header records in %0d rounds, %0d rounds timed over %0.1f ns",
                      records, b, a, window);
             $display("FIGURE header_cycles %0.2f", window / pll_period / (a * (records / b)));
+            // each end of the window is taken on a fab_clk edge, so it may come late by one period
+            if (c != 0 && window > c * pll_period * a * (records / b) + 2 * FAB_PERIOD)
+              fail($sformatf("the header path took %0.2f core cycles a record, the limit is %0d",
+                             window / pll_period / (a * (records / b)), c));
           end
         end
         OP_HEADER, OP_HEADER_SIZES: ;
