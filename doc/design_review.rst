@@ -5,8 +5,18 @@ Atsugi-VRX design review
 The architecture was reviewed before design work began by working concrete
 cases through it and recomputing its budgets. Findings R1 to R12 come from
 that review, and S1 to S4 from a second reading of its clocks and resets.
-Every fix is part of the Atsugi-VRX design specification. The tests and runs
-named in the last column are planned, and none of them has been run yet.
+Every fix is part of the Atsugi-VRX design specification.
+
+Every testbench run named in the last column passes, and so do all twelve
+runs in the bench check of the sign-off command (20 of 20 items). The
+four-state reset simulation (``make xcheck``) passes. The mode-switch
+simulation (``make mode-switch``), the ``mode_switch`` run with a monitor at
+the core clock mux output, passes with a shortest pulse of 339 ps among
+41,956 judged. The routed and extracted design of run 15 meets setup and hold
+in full, lite and shift in the flow's own check. The core clock tree of run 15
+misses its targets (R9), and the scan shift simulation and the SLVT share have
+no result yet. The whole sign-off command has not been run on the layout, and
+the design is not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -40,8 +50,9 @@ named in the last column are planned, and none of them has been run yet.
      - Two lanes carry 188.8 Gb/s. Frames of 1,506 bytes on both ports need
        180 lane cycles in 180.07, so one stall a frame loses frames.
      - moderate
-     - ``LANES`` is chosen from 3 to 6 by the placed cell count.
-     - workload at the chosen ``LANES``, line rate 100%
+     - ``LANES`` is chosen from 3 to 6 by the placed cell count, and is set
+       to 3.
+     - workload at three and four lanes, line rate 100%
    * - R4
      - The two geometry words were written at least 60 ns apart, and a
        frame between them used an address of neither layout.
@@ -66,7 +77,7 @@ named in the last column are planned, and none of them has been run yet.
      - The ``AO222`` output stage has a ``scan_clk`` term under
        ``test_mode``, the select flops are outside the chains, and both core
        sources are defined in all modes.
-     - scan shift simulation through all 16 chains
+     - scan shift simulation through all 16 chains, not written yet
    * - R7
      - A reset of one domain left the FIFO pointers inconsistent. After a
        core reset alone the mac side saw 100 words in a 64-word FIFO, and
@@ -91,7 +102,9 @@ named in the last column are planned, and none of them has been run yet.
      - Test selection merged into the ``AO222``, SLVT tree cells, the trunk
        on M7, an insertion budget by stage and a trial tree at the first
        floorplan.
-     - skew and insertion script in full and lite
+     - clock report of run 15 in full and lite. The core clock misses at the
+       slow corner, with up to 405.9 ps of insertion against 380 and 68.9 ps
+       of skew against 60, and stays open.
    * - R10
      - One context update per SRD missed line rate. The smallest three-row
        frames (113 bytes on the wire) need 663.7 M row updates a second on
@@ -109,14 +122,16 @@ named in the last column are planned, and none of them has been run yet.
      - The cycle budget is derived with LVT flops and reduced between
        distant branches, and SLVT cells are kept for the context loop and
        the clock trees.
-     - placed timing in the run records, SLVT share script
+     - routed timing of run 15, met in every mode, and the SLVT share,
+       without a result yet
    * - R12
      - Reset synchronizers at the west end stretched the fab tree to 427 ps
        in RVT and the core reset path across the strip to 665 ps of 678 ps.
      - moderate
      - Each synchronizer sits at the root of its clock, and each unit registers
        the reset once.
-     - placed timing in the run records, skew and insertion script
+     - routed timing of run 15, met in every mode, and its clock report
+       (see R9)
    * - S1
      - A core reset clears both mux enables and stops ``core_clk``. A core
        synchronizer of plain flops then never sees an edge while reset is
@@ -154,4 +169,7 @@ named in the last column are planned, and none of them has been run yet.
      - No case analysis on the enables in full and lite, the source
        selected through the generated clock with the other source stopped,
        and explicit half-period checks at both ``AO222`` enable pins.
-     - timing reports of all modes
+     - The checks at both enable pins are in the constraints of every mode
+       and are met in the routed design of run 15. Its final report, in
+       full, gives 169.5 ps of setup slack and 55.0 ps of hold slack on the
+       PLL side and 409.2 ps and 60.1 ps on the SerDes side.

@@ -177,7 +177,8 @@ and ``scan_en`` at 1. Test muxes bring ``scan_clk`` to all domains, and
 all clock gates are open in shift. The eight asynchronously cleared flops of
 the core clock mux and core reset synchronizer are outside the chains.
 
-Only shift is a signed-off mode. Capture timing is not part of the hand-off.
+Of the test modes, only shift has constraints of its own and is timed at
+sign-off. Capture timing is not part of the hand-off.
 After scan, all domains must be reset before functional use.
 
 Power

@@ -180,7 +180,8 @@ Ports
 
 The APB port has no ``PSTRB`` or ``PPROT``, and each write writes the whole
 register. The AXI4 master has no ID ports and issues all transactions with one
-ID. The ``LANES`` parameter of the block (3 to 6, default 4) changes no port.
+ID. The ``LANES`` parameter of the block (3 to 6, default 4 in the RTL, set
+to 3 for this block) changes no port.
 
 Frames
 ======

@@ -5,9 +5,9 @@ Atsugi-VRX design specification
 Atsugi-VRX receives up to 128 SMPTE ST 2110-20 video flows from two 100GbE
 MACs and writes their video rows into mosaic tiles of the frame store of
 the compositor. It is one hardened block on ASAP7 (level ``vrx``, top module
-``vrx_top``) with 46 SRAM macros and about 80,000 placed cells, and its core
-runs at 1.475 GHz. This document specifies the units, memories, clocks,
-resets, floorplan and power grid, and derives the main sizes and margins.
+``vrx_top``) with 46 SRAM macros, and its core runs at 1.475 GHz. This
+document specifies the units, memories, clocks, resets, floorplan and power
+grid, and derives the main sizes and margins.
 What is seen at the ports and registers is specified in the Atsugi-VRX
 interface specification.
 
@@ -128,8 +128,9 @@ Units
      - none
      - small
 
-With four lanes the estimate is 71,200 cells before placement, which hold
-and repair buffers bring near 80,000.
+With four lanes the estimate is 71,200 cells before placement. Hold and
+repair buffers add more than planned, and ``LANES`` is set from the routed
+count (see Sizing rule).
 
 Conventions
 -----------
@@ -224,7 +225,8 @@ Lane engine
 at segment boundaries, and moves a segment whole before it switches port. It
 shifts the bytes so that byte 0 of the segment is byte 0 of a chunk and
 sends each chunk to the writer of the port of the segment. The lane count
-``LANES`` is the sizing parameter of the block (3 to 6, default 4).
+``LANES`` is the sizing parameter of the block (3 to 6, default 4 in the
+RTL), and it is set to 3 (see Sizing rule).
 
 .. list-table:: ``vrx_lanes #(LANES)``
    :header-rows: 1
@@ -257,6 +259,15 @@ The writer joins the records with the verdicts of its port in frame order
 and checks the tags, and a mismatch is a design error caught by an
 assertion. A row that is dropped or clipped to zero becomes a job with
 ``drop`` set.
+
+The writer buffers eight segment records and five verdicts. The verdicts of
+both ports share one output of the context engine, and a full verdict buffer
+would hold back the verdicts of the other port. Five is one more than the
+frames that can stand between a parser and its writer (one each in the slice
+output of the parser, the slice register of the lane engine and its two chunk
+registers), the fifth being the frame whose segment is in the writer. A
+writer stalled for a page therefore never blocks the verdicts of the other
+port.
 
 .. list-table:: ``vrx_writer #(PORT)``
    :header-rows: 1
@@ -833,23 +844,41 @@ handshake has run. Each request and acknowledge crosses through two flops.
      - Entering reset
      - Leaving reset
    * - A
-     - Goes from RUN to STOP on ``a_reset`` or a synchronized ``b_req`` and
-       raises ``a_req``. When ``b_ack`` arrives it clears its pointer and
-       goes to CLEARED.
-     - In CLEARED, once ``a_reset`` is low and ``b_req`` is seen low, it
-       drops ``a_req``. When ``b_ack`` is seen low it returns to RUN.
+     - ``a_reset`` raises ``a_req`` whatever its earlier value and puts A in
+       CLEARED when ``b_ack`` is already seen, since the reset clears the
+       pointer, and in STOP otherwise. From RUN, a synchronized ``b_req`` or
+       root reset of B takes A to STOP and raises ``a_req``. In STOP, once
+       ``b_ack`` is seen and A has stopped, A clears its pointer with a
+       one-cycle pulse and goes to CLEARED.
+     - In CLEARED, A drops ``a_req`` once ``a_reset`` is low, ``b_req`` is
+       seen low, ``b_ack`` is seen high and the root reset of B has been
+       seen released for one cycle more. This is at least one cycle after
+       its pointer has cleared. When ``b_ack`` is seen low, A returns to
+       RUN, or to STOP with ``a_req`` raised if ``b_req`` or the reset of B
+       is seen again.
    * - B
-     - Goes to STOP on ``b_reset`` or a synchronized ``a_req``, with
-       ``b_req`` high while ``b_reset`` is asserted. Once ``a_req`` is seen
-       and B has stopped, it clears its pointer and raises ``b_ack``.
-     - ``b_req`` falls when ``b_reset`` is released. When ``a_req`` is seen
-       low, B drops ``b_ack`` and runs.
+     - ``b_reset`` puts B in STOP. From RUN, a synchronized ``a_req`` or
+       root reset of A takes B to STOP. ``b_req`` is high whenever B is in
+       STOP, and B drops ``b_ack`` there. Once ``a_req`` is seen and B has
+       stopped, B clears its pointer with a one-cycle pulse, drops ``b_req``,
+       goes to CLEARED and raises ``b_ack`` as the pointer clears.
+     - In CLEARED, once ``a_req`` is seen low and the root reset of A has
+       been seen released for one cycle more, B drops ``b_ack`` and runs.
 
-Each side also goes to STOP while the synchronized root reset of its partner is
-asserted. The core root reset is asserted at once, so the partner sides see a
-core reset even while ``core_clk`` is stopped. A side reports stopped only at a
-legal point of its port. The fab side stops after it has completed every burst
-whose AW was issued, sending the beats not yet sent with ``wstrb`` of 0. Only
+Two hazards set these rules. From an unknown start, A could keep an unknown
+request, which the reset of A overrides. An acknowledge left from an
+earlier round could complete a round of A while B runs, which the high
+``b_req`` and the extra cycle of partner reset prevent. When A ends a round on
+such an acknowledge, the high ``b_req`` starts the round that B still needs.
+The extra cycle lets the request of the partner, raised in the second cycle of
+its reset, be seen first even when its synchronizer resolves one cycle after
+that of the reset. During ``b_reset``, ``b_ack`` falls one cycle after
+``b_req`` rises, so A sees the request no later than the falling acknowledge.
+
+The core root reset is asserted at once, so the partner sides see a core reset
+even while ``core_clk`` is stopped. A side reports stopped only at a legal
+point of its port. The fab side stops after it has completed every burst whose
+AW was issued, sending the beats not yet sent with ``wstrb`` of 0. Only
 ``rst_fab_n`` abandons a burst.
 
 Reset of one domain
@@ -1019,12 +1048,13 @@ Scan
 
 Full scan uses 16 chains stitched by location after global placement: 13 in
 the core domain and one each in the mac, fab and apb domains, and no chain
-crosses between clock trees. The eight ``DFFASRHQNx1`` flops of the core
-clock mux and the core reset synchronizer stay out of the chains, because
-the library has no scan version of them, and they are the only non-scan
-flops. No chain ends on the first stage of a synchronizer. The scan ports
-stand in the RTL with outputs tied low until the chains are inserted, and
-all clock gates are open in ``shift``.
+crosses between clock trees. Eight flops are not scan flops: the four select
+flops of the core clock mux and the four flops of the core reset
+synchronizer. All eight are asynchronously cleared ``DFFASRHQNx1`` cells,
+which have no scan version in the library, and they stay out of the chains.
+No chain ends on the first stage of a synchronizer. The scan ports stand in
+the RTL with outputs tied low until the chains are inserted, and all clock
+gates are open in ``shift``.
 
 Derived sizes and margins
 =========================
@@ -1108,10 +1138,10 @@ Throughput
      - Capacity
      - Demand
    * - payload lanes, full
-     - 4 x 64 bit x 1.475 GHz = 377.6 Gb/s
+     - 3 x 64 bit x 1.475 GHz = 283.2 Gb/s
      - 200 Gb/s, both ports
    * - payload lanes, lite
-     - 4 x 64 bit x 805.7 MHz = 206.3 Gb/s
+     - 3 x 64 bit x 805.7 MHz = 154.7 Gb/s
      - 100 Gb/s, port 0
    * - header records, full
      - 1.475 GHz / 4 = 368.75 M/s
@@ -1128,7 +1158,7 @@ A 64-byte frame (84 bytes with preamble and gap) arrives at 148.8 M/s on a
 100 Gb/s port. The smallest ST 2110-20 frame with one row is 62 header
 bytes, 5 payload bytes and the FCS (71 bytes, 91 on the wire), which arrives
 at 137.4 M/s. Two lanes carry only 188.8 Gb/s, less than both ports, so
-``LANES`` is at least 3 (283.2 Gb/s). The AXI4 margin of 28% covers partial
+``LANES`` is at least 3. The AXI4 margin of 28% covers partial
 beats at row ends and short bursts at 4 KiB boundaries.
 
 Once the MAC has removed the FCS, a 64-byte frame is 60 bytes, shorter than
@@ -1183,3 +1213,10 @@ trial placement it is set to the value whose placed cell count, hold and
 repair buffers included, comes nearest 80,000. Each lane adds about 3,000
 cells, and from a trial at four lanes with *N* placed cells the choice is
 ``4 + (80,000 - N) / 3,000`` rounded and held within 3 to 6.
+
+``LANES`` is set to 3. The routed layout of run 15, at four lanes, holds
+102,156 standard cells (taps and fill excluded, repair and hold buffers
+included), well above the aim of 80,000. The rule then gives the smallest
+accepted value, and three lanes still carry both ports at line rate (see
+Throughput). The workload run of the testbench measures 100% of line rate and
+4.00 core cycles a header record at both three and four lanes.
