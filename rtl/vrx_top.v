@@ -1,5 +1,5 @@
 module vrx_top #(
-  parameter LANES = 4
+  parameter LANES = 3
 ) (
   input            core_pll_clk,
   input            serdes_clk,
