@@ -5,6 +5,9 @@ set_data_check -rise_from [get_pins u_clocks.u_core_mux/A1] -to [get_pins u_cloc
 set_data_check -fall_from [get_pins u_clocks.u_core_mux/A1] -to [get_pins u_clocks.u_core_mux/A2] -hold 0
 set_data_check -rise_from [get_pins u_clocks.u_core_mux/B1] -to [get_pins u_clocks.u_core_mux/B2] -setup 0
 set_data_check -fall_from [get_pins u_clocks.u_core_mux/B1] -to [get_pins u_clocks.u_core_mux/B2] -hold 0
+# the data checks above replace the gating checks that the timer infers on the same pins, which the
+# multicycle paths below would move to the falling edge a whole cycle after the launch
+set_disable_inferred_clock_gating [get_cells u_clocks.u_core_mux]
 
 set enables [get_pins {u_clocks.u_pll_enable_gate/Y u_clocks.u_serdes_enable_gate/Y}]
 # a data check is zero-cycle by default and would compare the falling launch with the rising edge

@@ -12,6 +12,7 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 source constraints/vrx_core_mux.sdc
 source constraints/vrx_functional.sdc
+source constraints/vrx_scan_ports.sdc
 source constraints/vrx_derates.sdc
 source constraints/vrx_ports.sdc
 source constraints/vrx_interfaces.sdc

@@ -11,6 +11,12 @@ set_case_analysis 1 [get_ports scan_en]
 set_disable_timing -from A1 -to Y [get_cells u_clocks.u_core_mux]
 set_disable_timing -from B1 -to Y [get_cells u_clocks.u_core_mux]
 
+# scan_en high selects SI in every scan flop, and the library's checks on D that depend on SE follow
+# that, but it also keeps one check on D with no condition, which would hold the deselected
+# functional paths, crossings between domains among them, to scan_clk. The reset synchronizers keep
+# it, since the reset pins reach nothing else and stay bounded by their maximum delay
+set_disable_timing -from CLK -to D [get_cells -filter "ref_name =~ SDFH* && full_name !~ u_clocks.*" *]
+
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
