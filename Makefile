@@ -5,18 +5,26 @@ BUILD_DIR ?= build/$(DESIGN)
 SYNTH_DIR = $(BUILD_DIR)/synth
 FLOW_DIR = $(BUILD_DIR)/flow
 RESULTS = $(FLOW_DIR)/results/asap7/$(DESIGN)/base
+REPORTS = $(FLOW_DIR)/reports/asap7/$(DESIGN)/base
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 
 RTL_FILES ?= $(wildcard rtl/*.v)
+
+# synthesis reads the full mode, and place and route its own constraints with
+# the test pins free
 SDC_FILE ?= constraints/vrx_full.sdc
-SDC_FILES = $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.sdc)
+FLOW_SDC_FILE ?= constraints/vrx_flow.sdc
+MODES = full lite shift
+MODE_SDC_FILES = $(foreach mode,$(MODES),constraints/vrx_$(mode).sdc)
+SDC_FILES = $(filter-out $(MODE_SDC_FILES) $(FLOW_SDC_FILE),$(wildcard constraints/*.sdc)) $(SDC_FILE)
 
-.PHONY: all synth floorplan place cts picture check-targets FORCE
+.PHONY: all synth floorplan place cts route final picture clock-report check-targets \
+  ci-flow ci-check early FORCE
 
-all: cts
+all: final
 
 # synthesis inputs
 
@@ -51,13 +59,15 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) \
   WORK_HOME=$(abspath $(FLOW_DIR)) \
   SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR)/vrx.v) \
-  SDC_FILE=$(abspath $(SDC_FILE)) \
+  SDC_FILE=$(abspath $(FLOW_SDC_FILE)) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 FLOORPLAN_HOOKS = flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl \
   flow/clock_cells.tcl flow/pdn.tcl
-PLACE_HOOKS = flow/scan_stitch.tcl flow/place_report.tcl
-CTS_HOOKS = flow/cts_setup.tcl flow/cts_report.tcl
+PLACE_HOOKS = flow/scan_stitch.tcl flow/scan_enable.tcl flow/place_repair.tcl flow/slack_report.tcl
+CTS_HOOKS = flow/cts_setup.tcl flow/cts_repair.tcl flow/clock_report.tcl tools/clock_trunk.tcl
+ROUTE_HOOKS = flow/route_setup.tcl flow/route_report.tcl flow/fill.tcl
+FINAL_HOOKS = flow/final_setup.tcl
 
 synth: $(RESULTS)/1_synth.odb
 
@@ -67,8 +77,12 @@ place: $(RESULTS)/3_place.odb
 
 cts: $(RESULTS)/4_cts.odb
 
+route: $(RESULTS)/5_route.odb
+
+final: $(RESULTS)/6_final.gds
+
 # each stage starts from the saved database of the stage before
-$(RESULTS)/1_synth.odb: $(SYNTH_DIR)/vrx.v
+$(RESULTS)/1_synth.odb: $(SYNTH_DIR)/vrx.v $(FLOW_SDC_FILE)
 	$(FLOW) do-yosys-canonicalize do-yosys do-1_synth
 
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_HOOKS)
@@ -79,25 +93,88 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_HOOKS)
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_HOOKS)
 	$(FLOW) do-cts
+	$(MAKE) --no-print-directory clock-report CLOCK_REPORT_ODB=$@ > /dev/null
+
+# global and detailed routing, with the fillers
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(ROUTE_HOOKS)
+	$(FLOW) do-route
+
+# the final report writes the design exchange file from the final database,
+# and the stream merge takes that file
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(FINAL_HOOKS)
+	$(FLOW) do-finish
+	$(FLOW) do-gds
+	test -s $(RESULTS)/6_final.def
 
 # layout picture
 
 # the viewer cannot read the router's database, so it takes a DEF file
-PICTURE_STAGE ?= $(notdir $(basename $(lastword $(sort $(wildcard $(RESULTS)/[1-4]_[a-z]*.odb)))))
+LATEST_ODB = $(lastword $(sort $(wildcard $(RESULTS)/[1-4]_[a-z]*.odb $(RESULTS)/5_route.odb $(RESULTS)/6_final.odb)))
+PICTURE_STAGE ?= $(notdir $(basename $(LATEST_ODB)))
 PICTURE_VIEWER ?= openroad
 
 picture:
 	test -n "$(PICTURE_STAGE)"
 	rm -f $(BUILD_DIR)/$(DESIGN).png
-	$(FLOW) $(PICTURE_STAGE).odb.def
+	if [ "$(PICTURE_STAGE)" = 6_final ]; then cp $(RESULTS)/6_final.def $(RESULTS)/6_final.odb.def; \
+	  else $(FLOW) $(PICTURE_STAGE).odb.def; fi
 	PICTURE_DEF=$(abspath $(RESULTS))/$(PICTURE_STAGE).odb.def PICTURE_PNG=$(abspath $(BUILD_DIR))/$(DESIGN).png \
 	  $(FLOW) run OPENROAD_EXE=$(PICTURE_VIEWER) OR_ARGS=-gui QT_QPA_PLATFORM=offscreen \
 	  RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture
 	test -s $(BUILD_DIR)/$(DESIGN).png
 
+# insertion delay and skew of the core and fabric clocks in both functional
+# modes, at both corners, on the latest database from the clock tree on
+CLOCK_REPORT_ODB ?= $(LATEST_ODB)
+CLOCK_REPORT = $(BUILD_DIR)/clock_report.txt
+
+clock-report:
+	test -n "$(CLOCK_REPORT_ODB)"
+	rm -f $(CLOCK_REPORT)
+	for mode in full lite; do \
+	  for corner in slow fast; do \
+	    $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_$${mode}_$${corner} \
+	      CLOCK_REPORT_ODB=$(abspath $(CLOCK_REPORT_ODB)) CLOCK_REPORT_SDC=constraints/vrx_$${mode}.sdc \
+	      CLOCK_REPORT_CORNER=$${corner} CLOCK_REPORT_FILE=$(abspath $(REPORTS))/clock_$${mode}_$${corner}.rpt > /dev/null \
+	      || exit 1; \
+	    cat $(REPORTS)/clock_$${mode}_$${corner}.rpt >> $(CLOCK_REPORT); \
+	    echo >> $(CLOCK_REPORT); \
+	  done; \
+	done
+	cat $(CLOCK_REPORT)
+
 # floorplan and scan targets
-CHECK_ODB ?= $(lastword $(sort $(wildcard $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb)))
+CHECK_ODB ?= $(lastword $(sort $(wildcard $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb $(RESULTS)/5_route.odb)))
 
 check-targets:
 	test -n "$(CHECK_ODB)"
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/check_targets.tcl CHECK_ODB=$(abspath $(CHECK_ODB)) RUN_LOG_NAME_STEM=check_targets
+
+# continuous integration: the flow at full size through detailed routing, the
+# floorplan and scan targets, and the routed design's own checks in each mode
+CI_ODB ?= $(RESULTS)/5_route.odb
+CI_DRC_REPORT ?= $(REPORTS)/5_route_drc.rpt
+PENDING = signoff/pending
+
+ci-flow: $(RESULTS)/5_route.odb
+	$(MAKE) --no-print-directory check-targets CHECK_ODB=$(abspath $(RESULTS)/5_route.odb)
+	$(MAKE) --no-print-directory ci-check
+
+ci-check:
+	test -s $(CI_ODB)
+	status=0; \
+	for mode in $(MODES); do \
+	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/ci_check.tcl RUN_LOG_NAME_STEM=ci_check_$${mode} \
+	    CI_ODB=$(abspath $(CI_ODB)) CI_MODE=$${mode} CI_MODES="$(MODES)" CI_SDC=constraints/vrx_$${mode}.sdc \
+	    CI_DRC_REPORT=$(abspath $(CI_DRC_REPORT)) CI_PENDING=$(abspath $(PENDING)) || status=1; \
+	done; \
+	exit $$status
+
+# the sign-off command's early checks on the placed design
+EARLY_DEF = $(RESULTS)/3_place.early.def
+EARLY_OUT = build/signoff/$(DESIGN).early
+
+early: $(RESULTS)/3_place.odb
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/early_def.tcl RUN_LOG_NAME_STEM=early_def \
+	  EARLY_ODB=$(abspath $(RESULTS)/3_place.odb) EARLY_DEF=$(abspath $(EARLY_DEF))
+	signoff run signoff/$(DESIGN).toml --early $(EARLY_DEF) --out $(EARLY_OUT)

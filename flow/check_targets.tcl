@@ -53,12 +53,13 @@ set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set mid [expr {[um [expr {[$die xMin] + [$die xMax]}]] / 2.0}]
 
+# fillers are left out, since they only close the rows once routing begins
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
-  } else {
+  } elseif {[[$inst getMaster] getType] ne "CORE_SPACER"} {
     lappend cells $inst
   }
 }
@@ -261,11 +262,16 @@ foreach net [$block getNets] {
     continue
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
-        incr high_wires
-      }
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  set shape [odb::dbShape]
+  while {[$shapes next $shape]} {
+    set layer [$shape getTechLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+      incr high_wires
     }
   }
 }
@@ -427,27 +433,36 @@ check scan_chains [expr {[llength $chain_faults] == 0 && $unchained == 0 && [lle
   "[llength $scan_flops] scan flops, $unchained outside the chains, [llength $plain] plain flops, [llength $chain_faults] faults [lrange $chain_faults 0 2]; $chain_domains"
 
 # scan enable tree
+
+# the repairs may rebuild the tree with inverters, so each enable pin must reach scan_en through
+# buffers and an even number of inverters
 set scan_enable [[$block findBTerm scan_en] getNet]
 set enable_faults 0
 set enable_pins 0
+set deepest 0
 foreach flop $scan_flops {
   incr enable_pins
   set net [[$flop findITerm SE] getNet]
-  for {set depth 0} {$depth < 16 && $net ne "NULL" && $net ne $scan_enable} {incr depth} {
+  set inversions 0
+  for {set depth 0} {$depth < 32 && $net ne "NULL" && $net ne $scan_enable} {incr depth} {
     set driver [driver_of $net]
-    if {$driver eq "" || ![string match {BUF*} [[$driver getMaster] getName]]} {
+    if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName] -> kind]} {
       set net NULL
       break
     }
+    if {$kind eq "INV"} {
+      incr inversions
+    }
     set net [[$driver findITerm A] getNet]
   }
-  if {$net ne $scan_enable} {
+  set deepest [expr {max($deepest, $depth)}]
+  if {$net ne $scan_enable || $inversions % 2} {
     incr enable_faults
   }
 }
 set port_loads [llength [$scan_enable getITerms]]
 check scan_enable_tree [expr {$enable_faults == 0 && $enable_pins > 0 && $port_loads <= 32}] \
-  "$enable_pins enable pins, $enable_faults not reached from scan_en through buffers, $port_loads loads on the port"
+  "$enable_pins enable pins, $enable_faults not reached from scan_en through buffers and inverter pairs, up to $deepest stages, $port_loads loads on the port"
 
 puts "$passed passed, $failed failed"
 if {$failed > 0} {

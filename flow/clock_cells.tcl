@@ -1,5 +1,33 @@
 # clock cells beside their clock pins
 set block [ord::get_db_block]
+set db [ord::get_db]
+
+# clock path cells in SLVT
+
+# the rtl instantiates the clock muxes and clock gates in RVT, and these take the faster flavour of
+# the same cell, the gates at twice the drive so that each leads its own part of the tree
+set swaps {
+  {u_clocks.u_*_mux} {_ASAP7_75t_R$} {_ASAP7_75t_SL}
+  {*} {^ICGx1_ASAP7_75t_R$} {ICGx2_ASAP7_75t_SL}
+}
+set swapped 0
+foreach inst [$block getInsts] {
+  foreach {pattern from to} $swaps {
+    set master_name [[$inst getMaster] getName]
+    if {[string match $pattern [$inst getName]] && [regexp $from $master_name]} {
+      set twin [$db findMaster [regsub $from $master_name $to]]
+      if {$twin eq "NULL"} {
+        error "no SLVT twin for $master_name"
+      }
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $inst swapMaster $twin
+      $inst setDoNotTouch $kept
+      incr swapped
+    }
+  }
+}
+puts "clock cells: $swapped clock muxes and clock gates in SLVT"
 
 set groups {
   {core_pll_clk serdes_clk} {u_clocks.u_core_mux u_clocks.u_pll_* u_clocks.u_serdes_* u_clocks.u_test_mode_inv u_clocks.u_core_reset_sync?}

@@ -4,11 +4,12 @@ export PLATFORM = asap7
 
 PROJECT_DIR = $(abspath $(dir $(DESIGN_CONFIG))..)
 HOOKS = $(PROJECT_DIR)/flow
+TOOL_HOOKS = $(PROJECT_DIR)/tools
 MACRO_NAMES = fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
 
 # synthesis
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/vrx/synth/vrx.v
-export SDC_FILE ?= $(PROJECT_DIR)/constraints/vrx_full.sdc
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/vrx_flow.sdc
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export NUM_CORES = 8
@@ -45,15 +46,35 @@ export MAX_ROUTING_LAYER = M7
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
-# placement
+# placement, then setup repair on ideal clocks
 export PLACE_DENSITY = 0.68
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOKS)/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL = $(HOOKS)/place_report.tcl
+export POST_GLOBAL_PLACE_TCL = $(HOOKS)/scan_enable.tcl
+export POST_DETAIL_PLACE_TCL = $(HOOKS)/place_repair.tcl
 
-# trial clock tree
+# clock trees
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -max_skew 40
 export PRE_CTS_TCL = $(HOOKS)/cts_setup.tcl
-export POST_CTS_TCL = $(HOOKS)/cts_report.tcl
+export POST_CTS_TCL = $(HOOKS)/cts_repair.tcl
+export CLOCK_TRUNK_TCL = $(TOOL_HOOKS)/clock_trunk.tcl
+
+# timing repair after the tree, both corners, with a margin for hold at the fast corner, and for
+# setup one for the step from estimated to extracted wires, which cost up to 6 ps in the routed runs
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 15
+
+# global routing
+export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/route_report.tcl
+
+# fillers go in before detailed routing, so that the router sees them
+export PRE_DETAIL_ROUTE_TCL = $(HOOKS)/fill.tcl
+
+# final database and design exchange file
+export PRE_FINAL_REPORT_TCL = $(HOOKS)/final_setup.tcl
+
+# the sign-off command measures the drop, and the stock analysis stops on the power straps above M7
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

@@ -1,2 +1,151 @@
 # clock wires are estimated on M5 rather than the platform's resistive default
 set_wire_rc -clock -layer M5
+
+# the clock structure is kept untouched, so its cells are freed for an edit alone
+proc free_for_edit {names body} {
+  set kept {}
+  foreach name $names {
+    set inst [[ord::get_db_block] findInst $name]
+    lappend kept $inst [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+  }
+  uplevel 1 $body
+  foreach {inst flag} $kept {
+    $inst setDoNotTouch $flag
+  }
+}
+
+# core clock sources
+# each source pin drives its side of the core clock mux with no buffer between, which takes about
+# 30 ps off the mux stage, and one buffer takes the mux's select flops off that net
+set skipped {}
+foreach {port side} {core_pll_clk pll serdes_clk serdes} {
+  set loads [get_pins [list u_clocks.u_${side}_select0/CLK u_clocks.u_${side}_clock_inv/A]]
+  if {[llength $loads] != 2} {
+    error "the $side select flops of the core clock mux are not found"
+  }
+  free_for_edit [list u_clocks.u_${side}_select0 u_clocks.u_${side}_clock_inv] {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $loads \
+      -buffer_name ${side}_select_clock -net_name ${side}_select_clock
+  }
+  set select_net [get_full_name [get_nets -of_objects [get_pins u_clocks.u_${side}_select0/CLK]]]
+  lappend skipped $port $select_net
+}
+
+# scan clock to the four clock muxes
+
+# in shift scan_clk reaches every register through its domain's mux, and the repairs had buffered its
+# way from the west pin to the three muxes in the centre like a data net, so it gets repeaters of
+# its own to the core clock mux and a driver at the fabric clock mux, and its nets are kept out of
+# the trees and the repairs
+set block [ord::get_db_block]
+set scan_port [$block findBTerm scan_clk]
+set port_net [$scan_port getNet]
+
+# the old buffers and their nets go
+set old_buffers {}
+set queue [list $port_net]
+while {[llength $queue] > 0} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      lappend old_buffers $inst
+      lappend queue [[$inst findITerm Y] getNet]
+    }
+  }
+}
+set old_nets {}
+foreach inst $old_buffers {
+  lappend old_nets [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+}
+
+# new drivers, placed and legalized with the tree
+proc scan_driver {name master location input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 1
+  return $net
+}
+
+# a repeater every 60 um or less from the pin to the core clock mux, along the row of the mux, which
+# runs above the ingest fifos
+set pin_box [[lindex [$scan_port getBPins] 0] getBBox]
+lassign [list [expr {[$pin_box xMax] + [ord::microns_to_dbu 3.0]}] [$pin_box yMin]] west_x west_y
+lassign [[$block findInst u_clocks.u_core_mux] getLocation] centre_x centre_y
+set span [ord::dbu_to_microns [expr {abs($centre_x - $west_x) + abs($centre_y - $west_y)}]]
+set repeaters [expr {int(ceil($span / 60.0))}]
+set west_net $port_net
+for {set index 0} {$index < $repeaters} {incr index} {
+  set fraction [expr {double($index) / $repeaters}]
+  set location [list [expr {int($west_x + $fraction * ($centre_x - $west_x))}] [expr {$index == 0 ? $west_y : $centre_y}]]
+  set west_net [scan_driver scan_clock_west_$index BUFx12f_ASAP7_75t_SL $location $west_net]
+}
+set centre_net [scan_driver scan_clock_centre BUFx16f_ASAP7_75t_SL [list $centre_x $centre_y] $west_net]
+set fabric_net [scan_driver scan_clock_fabric BUFx8_ASAP7_75t_SL \
+  [[$block findInst u_clocks.u_fab_mux] getLocation] $centre_net]
+
+set loads [list u_clocks.u_core_mux C1 $centre_net u_clocks.u_mac_mux B1 $centre_net \
+  u_clocks.u_fab_mux B1 $fabric_net u_clocks.u_apb_mux B1 $port_net]
+foreach {name pin net} $loads {
+  free_for_edit [list $name] {
+    set iterm [[$block findInst $name] findITerm $pin]
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+foreach net $old_nets {
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+global_connect
+
+set ::scan_clock_nets {}
+foreach inst [$block getInsts] {
+  if {[string match {scan_clock_*} [$inst getName]]} {
+    set net [[$inst findITerm Y] getNet]
+    $net setDoNotTouch 1
+    lappend ::scan_clock_nets [$net getName]
+  }
+}
+$port_net setDoNotTouch 1
+lappend skipped scan_clk {*}$::scan_clock_nets
+
+set_cts_config -skip_nets $skipped
+puts "clock tree setup: trees skip $skipped"
+
+# clock gates amid their registers
+
+# the placer draws each gate towards the logic of its enable, and the registers behind it would then
+# wait for a tree that starts far from them, so each gate moves to the middle of its loads and the
+# legalizer after the tree settles it
+set moved 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match {ICG*} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set x 0
+  set y 0
+  set loads 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+      incr loads
+    }
+  }
+  if {$loads > 0} {
+    $inst setLocation [expr {$x / $loads}] [expr {$y / $loads}]
+    incr moved
+  }
+}
+puts "clock tree setup: $moved clock gates moved amid their loads"

@@ -14,6 +14,7 @@ set least_channel 5.0
 set north_band 4.0
 set south_band 8.0
 set mid_gap 8.0
+set end_gap 8.0
 set cluster_gap 6.0
 set least_gap 1.0
 
@@ -154,15 +155,17 @@ foreach low [macros_matching {u_pool.*low*}] {
   }
   place_row $pair $x $core_ly $bank_channel
 }
+set bank_channels $::channels
 set ::channels {}
 
 # ingest fifos under the north edge
 
 # the fifo channels narrow, down to the least width, so that both rows fit
-# between the pool's ends
+# between the pool's ends and leave each end a gap free of macros, through
+# which the band above the pool stays open to the buses of that end
 set port0 [macros_matching {u_ingest0.*}]
 set port1 [macros_matching {u_ingest1.*}]
-set half [expr {($core_ux - $core_lx) / 2.0 - 4 * $bank_width - $mid_gap / 2.0}]
+set half [expr {($core_ux - $core_lx) / 2.0 - 4 * $bank_width - $mid_gap / 2.0 - $end_gap}]
 set ingest_channel [expr {min($fifo_channel, ($half - [row_width $port0 0.0]) / [channel_count $port0])}]
 if {$ingest_channel < $least_channel} {
   error [format "the ingest fifos leave %.2f um channels between the pool's ends" $ingest_channel]
@@ -171,17 +174,29 @@ set fifo_top [expr {$core_uy - $north_band}]
 place_row $port0 [expr {$mid - $mid_gap / 2.0 - [row_width $port0 $ingest_channel]}] $fifo_top $ingest_channel top
 place_row $port1 [expr {$mid + $mid_gap / 2.0}] $fifo_top $ingest_channel top
 
-# tile writer fifos at mid-south
-set tile [macros_matching {u_tile.*}]
-place_row $tile [expr {$mid - [row_width $tile $fifo_channel] / 2.0}] [expr {$core_ly + $south_band}] $fifo_channel
+# tile writer fifos at mid-south, the flow table and context to their west and the allocator to
+# their east
 
-# flow table, context and allocator in the centre
+# no two of these rows share an x range, so that below the ingest fifos every cut across the centre
+# keeps at least 40 um of height free of macros for the buses that run the length of the strip
+set tile [macros_matching {u_tile.*}]
+set tile_width [row_width $tile $fifo_channel]
 set cluster [concat [macros_matching {u_lookup.*}] [macros_matching {u_context.*}]]
+set cluster_width [row_width $cluster $fifo_channel]
 set allocator [macros_matching {u_alloc.*}]
-set cluster_width [expr {[row_width $cluster $fifo_channel] + $cluster_gap + [row_width $allocator $fifo_channel]}]
-set cluster_x [expr {$mid - $cluster_width / 2.0}]
+set allocator_width [row_width $allocator $fifo_channel]
+
+# the tile row is centred unless the cluster, kept off the west gap, pushes it east
+set cluster_x [expr {$core_lx + 4 * $bank_width + $end_gap}]
+set tile_x [expr {max($mid - $tile_width / 2.0, $cluster_x + $cluster_width + $cluster_gap)}]
+set allocator_x [expr {$tile_x + $tile_width + $cluster_gap}]
+if {$allocator_x + $allocator_width > $core_ux - 4 * $bank_width - $end_gap} {
+  error [format "the centre rows overrun the east gap by %.1f um" \
+    [expr {$allocator_x + $allocator_width - ($core_ux - 4 * $bank_width - $end_gap)}]]
+}
+place_row $tile $tile_x [expr {$core_ly + $south_band}] $fifo_channel
 place_row $cluster $cluster_x 0 $fifo_channel free
-place_row $allocator [expr {$cluster_x + [row_width $cluster $fifo_channel] + $cluster_gap}] 0 $fifo_channel free
+place_row $allocator $allocator_x 0 $fifo_channel free
 
 # channel keep-outs
 
@@ -190,6 +205,17 @@ place_row $allocator [expr {$cluster_x + [row_width $cluster $fifo_channel] + $c
 # legal
 foreach box $::channels {
   set blockage [odb::dbBlockage_create $block {*}[lmap value $box {ord::microns_to_dbu $value}]]
+  $blockage setSoft
+}
+
+# the lower part of each bank channel, where the srams' read data pins lie, takes cells at half
+# density, so that the read merge of four banks spreads over several channels and the height of
+# each, and does not crowd the wires of three banks' buses into one channel
+set read_pins_top [expr {$core_ly + 0.45 * [macro_height [lindex [macros_matching {u_pool.*}] 0]]}]
+foreach box $bank_channels {
+  lassign $box x0 y0 x1 y1
+  set blockage [odb::dbBlockage_create $block {*}[lmap value [list $x0 $y0 $x1 $read_pins_top] {ord::microns_to_dbu $value}]]
+  $blockage setMaxDensity 50
   $blockage setSoft
 }
 

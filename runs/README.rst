@@ -1,0 +1,73 @@
+====
+Runs
+====
+
+Each run took the design at ``LANES`` 4 from synthesis, on the RTL of its
+time, through the flow on 8 threads. The RTL changed between most runs. A
+record of each run that decided something stands beside this table.
+
+Setup WNS and TNS are at the slow corner and hold WNS is the worst of both
+corners. Up to run 06 they come from the flow's own constraints with
+placement parasitics, after repair at the last stage reached. From run 07 on
+they are the routed design's, extracted, from the constraints of each mode:
+setup the worse of full and lite, hold the worst of the three modes.
+Overflow is the global router's, in tracks over the capacity that it keeps
+for detailed routing. Area is the cells' and macros' as the flow reports it
+at the last stage reached.
+
+===== ====================== ========= ========= ======== ========= ===== =========== =============================
+Run   Stage reached          Setup WNS Setup TNS Hold WNS Overflow  DRC   Area (um2)  Record
+===== ====================== ========= ========= ======== ========= ===== =========== =============================
+00    trial clock tree       -209.5    -70,375   -12.0    not run   n/a   43,168      before repair in the flow
+01    clock tree             -115.0    -43,781   -135.8   not run   n/a   not kept    ``01-repair-after-placement-and-tree.rst``
+02    clock tree             0.0       0         0.0      not run   n/a   not kept    ``02-scan-enable-and-clock-gates.rst``
+03    clock tree             -8.5      -13.3     -6.0     not run   n/a   not kept    ``03-sram-clock-pins.rst``
+04    global route, failed   0.0       0         0.0      85,190    n/a   43,180      ``04-macro-stack-in-the-centre.rst``
+05    global route, failed   not kept  not kept  not kept 18,975    n/a   not kept    ``04-macro-stack-in-the-centre.rst``
+06    global route, failed   0.0       0         0.0      7,173     n/a   43,426      ``05-pool-end-gaps.rst``
+07    detailed route         0.0       0         -367.1   2,207     0     44,761      ``07-first-detailed-route.rst``
+08    detailed route         n/a       n/a       n/a      473       57    not kept    ``08-read-merge-in-bank-channels.rst``
+09    global route, failed   n/a       n/a       n/a      28,486    n/a   not kept    ``09-read-merge-region.rst``
+10    final                  0.0       0         -575.8   2,057     0     not kept    ``10-first-final-layout.rst``
+11    final                  not run   not run   not run  not kept  0     44,858      ``11-clock-tree-on-the-routes.rst``
+12    final                  0.0       0         -258.5   not kept  0     not kept    ``11-clock-tree-on-the-routes.rst``
+13    final                  -2.5      not kept  -159.3   1,327     0     44,943      ``12-shift-mode.rst``
+14    final                  0.0       0         -98.6    1,390     0     44,918      ``12-shift-mode.rst``
+15    final                  0.0       0         0.0      1,931     0     45,000      ``12-shift-mode.rst``
+16    check of run 15        n/a       n/a       n/a      n/a       n/a   n/a         ``16-routed-design-check-on-bad-inputs.rst``
+17    detailed route (CI)    -5.7      not kept  0.0      1,433     0     44,922      ``17-ci-flow-and-scan-enable.rst``
+18    final                  0.0       0         0.0      not kept  0     not kept    ``17-ci-flow-and-scan-enable.rst``
+19    final                  not run   not run   not run  not kept  0     not kept    ``17-ci-flow-and-scan-enable.rst``
+20    final                  not run   not run   not run  not kept  0     not kept    ``17-ci-flow-and-scan-enable.rst``
+21    final                  0.0       0         0.0      not kept  0     not kept    ``17-ci-flow-and-scan-enable.rst``
+22    final                  0.0       0         0.0      1,021     0     45,122      ``17-ci-flow-and-scan-enable.rst``
+===== ====================== ========= ========= ======== ========= ===== =========== =============================
+
+Run 00 is the trial clock tree that the flow had before timing repair; its
+figures are placed and before any repair. Runs 07, 10 and 12 to 15 missed hold
+only in shift, and run 08's detailed routing stopped with 57 violations, so its
+extraction and final step did not run. Runs 04 to 06 and 09 stopped at global
+routing with edges short of physical tracks. From run 07 on, every global route
+that passed had no gcell edge short of physical tracks.
+
+Run 22 is the flow as it stands. Its clock figures, from ``make clock-report``
+on the final database with extracted parasitics, are:
+
+============================= ============== ============== ==============
+Figure (run 22)               full, slow     full, fast     lite, slow
+============================= ============== ============== ==============
+core clock insertion (ps)     372.2          242.1          370.0
+core clock skew (ps)          60.6           53.3           60.6
+core clock mux output (ps)    67.5           34.7           65.3
+core clock gates (ps)         131.4-263.0    75.5-168.5     129.2-260.8
+fabric clock insertion (ps)   269.2          167.2          269.2
+fabric clock skew (ps)        4.1            4.5            4.1
+============================= ============== ============== ==============
+
+The core clock meets its insertion delay of 380 ps and misses its skew of
+60 ps by 0.6 ps at the slow corner. In runs 10 to 15 the tree, on other
+placements and settings, read 393 to 425 ps and 61 to 92 ps once routed,
+against 22 ps on placement parasitics, so the margin is thin. The fabric clock
+meets both in every mode, and in lite it is the same tree as in full. The mux
+stage, budgeted at 60 ps, takes 67.5 ps: the tree builder's root buffer loads
+the mux with 12 fF (run 03).
