@@ -9,7 +9,7 @@ tried two changes:
 - The trunk on M6 and M7 now takes only the core tree above its clock gates.
   Below the gates the nets are shorter, and on M6 and M7 each of them paid for
   a stack of vias at both ends.
-- After global routing, laypnr's clock tree repair evened the trees out on
+- After global routing, the clock tree repair of the place-and-route tool evened the trees out on
   the routes' parasitics: in run 11 judged by worst slack (its default), in
   run 12 by skew alone, with no skew spent on data paths.
 
