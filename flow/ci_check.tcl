@@ -110,6 +110,9 @@ foreach corner {slow fast} {
     }
     check slack_$check\_$corner [expr {$slack >= 0 || $listed}] \
       [format "worst negative %.1f ps%s" $slack [expr {$slack < 0 && $listed ? ", listed as pending" : ""}]]
+    if {$slack < 0} {
+      report_checks -corner $corner -path_delay $delay -group_path_count 1 -digits 1
+    }
   }
 }
 

@@ -23,4 +23,4 @@ gui::set_display_controls "Misc/Scale bar" visible true
 set die [[ord::get_db_block] getDieArea]
 set area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
   [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
-save_image -area $area -width 2400 $::env(PICTURE_PNG)
+save_image -area $area -width 1200 $::env(PICTURE_PNG)
