@@ -1,5 +1,5 @@
 DESIGN = vrx
-LANES ?= 4
+LANES ?= 3
 
 BUILD_DIR ?= build/$(DESIGN)
 SYNTH_DIR = $(BUILD_DIR)/synth
@@ -178,3 +178,37 @@ early: $(RESULTS)/3_place.odb
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/early_def.tcl RUN_LOG_NAME_STEM=early_def \
 	  EARLY_ODB=$(abspath $(RESULTS)/3_place.odb) EARLY_DEF=$(abspath $(EARLY_DEF))
 	signoff run signoff/$(DESIGN).toml --early $(EARLY_DEF) --out $(EARLY_OUT)
+
+# the project's own simulations and the equivalence check
+include tools/checks.mk
+include tools/equiv.mk
+
+# share of SLVT cells in the final layout
+SLVT_DEF ?= $(RESULTS)/6_final.def
+
+slvt-share:
+	test -s $(SLVT_DEF)
+	PLATFORM_DIR=$(PLATFORM_DIR) SLVT_DEF=$(abspath $(SLVT_DEF)) openroad -exit -no_init -no_splash flow/slvt_share.tcl \
+	  > $(BUILD_DIR)/slvt_share.log 2>&1 || { tail -5 $(BUILD_DIR)/slvt_share.log; exit 1; }
+	grep '^SLVT' $(BUILD_DIR)/slvt_share.log
+
+# the reference model's self-checks, and the committed vectors against a fresh generation
+model-check:
+	cd model && python3 -m unittest -q
+	rm -rf $(BUILD_DIR)/cases
+	mkdir -p $(BUILD_DIR)/cases
+	python3 model/gen_cases.py --out $(BUILD_DIR)/cases > /dev/null
+	diff -r -q tests/cases $(BUILD_DIR)/cases
+
+# the sign-off command's checks of the sources
+SIGNOFF_THREADS ?= 4
+
+function-check:
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/$(DESIGN).function
+
+# continuous integration
+ci: model-check function-check sim-checks ci-flow early equiv
+	@echo "ci: model, bench, coverage, mutants, simulations, flow, early sign-off and equivalence passed"
+
+.PHONY: slvt-share model-check function-check ci
