@@ -2,7 +2,7 @@
 Runs
 ====
 
-Each run took the design at ``LANES`` 4 from synthesis, on the RTL of its
+Each run took the design at ``LANES`` 4 (3 from run 23 on) from synthesis, on the RTL of its
 time, through the flow on 8 threads. The RTL changed between most runs. A
 record of each run that decided something stands beside this table.
 
@@ -41,6 +41,9 @@ Run   Stage reached          Setup WNS Setup TNS Hold WNS Overflow  DRC   Area (
 20    final                  not run   not run   not run  not kept  0     not kept    ``17-ci-flow-and-scan-enable.rst``
 21    final                  0.0       0         0.0      not kept  0     not kept    ``17-ci-flow-and-scan-enable.rst``
 22    final                  0.0       0         0.0      1,021     0     45,122      ``17-ci-flow-and-scan-enable.rst``
+23    detailed route (CI)    -60.7     not kept  0.0      not kept  0     not kept    ``23-three-lanes.rst``
+24    detailed route (CI)    0.0       0         -88.7    not kept  0     not kept    ``23-three-lanes.rst``
+25    final                  0.0       0         -21.3    not kept  0     not kept    ``23-three-lanes.rst``
 ===== ====================== ========= ========= ======== ========= ===== =========== =============================
 
 Run 00 is the trial clock tree that the flow had before timing repair; its
