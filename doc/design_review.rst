@@ -12,7 +12,7 @@ runs in the bench check of the sign-off command (20 of 20 items). The
 four-state reset simulation (``make xcheck``) passes. The mode-switch
 simulation (``make mode-switch``), the ``mode_switch`` run with a monitor at
 the core clock mux output, passes with a shortest pulse of 339 ps among
-41,956 judged. The routed and extracted design of run 15 meets setup and hold
+42,271 judged. The routed and extracted design of run 15 meets setup and hold
 in full, lite and shift in the flow's own check. The core clock tree of run 15
 misses its targets (R9), and the scan shift simulation and the SLVT share have
 no result yet. The whole sign-off command has not been run on the layout, and
