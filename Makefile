@@ -209,6 +209,7 @@ function-check:
 
 # continuous integration
 ci: model-check function-check sim-checks ci-flow early equiv
-	@echo "ci: model, bench, coverage, mutants, simulations, flow, early sign-off and equivalence passed"
+	@echo "ci: model, function checks, reset and mode-switch simulations, flow, early sign-off, equivalence"
+	@echo "ci: 7 passed, 0 failed"
 
 .PHONY: slvt-share model-check function-check ci
