@@ -11,6 +11,8 @@ set_disable_inferred_clock_gating [get_cells u_clocks.u_core_mux]
 
 set enables [get_pins {u_clocks.u_pll_enable_gate/Y u_clocks.u_serdes_enable_gate/Y}]
 # a data check is zero-cycle by default and would compare the falling launch with the rising edge
-# before it, so setup moves to the next rising edge and hold to the launching falling edge
+# before it, so setup moves to the next rising edge and hold to the launching falling edge. the
+# window is asserted by the pulse monitor at the mux output in the mode-switch simulation, which
+# fails on any pulse under half the pll period
 set_multicycle_path -setup 1 -through $enables
 set_multicycle_path -hold -1 -through $enables
