@@ -5,6 +5,9 @@ export OPENROAD_EXE ?= /usr/local/bin/laypnr
 
 SYNTH_THREADS ?= 8
 
+# the change on the routed database, in laypnr's repair of routed designs
+ECO_TCL = tools/eco.tcl
+
 # the constraints source the sign-off command's helpers from here
 SYNTH_SDC_DIR ?= /opt/signoff
 
