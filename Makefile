@@ -21,7 +21,7 @@ MODES = full lite shift
 MODE_SDC_FILES = $(foreach mode,$(MODES),constraints/vrx_$(mode).sdc)
 SDC_FILES = $(filter-out $(MODE_SDC_FILES) $(FLOW_SDC_FILE),$(wildcard constraints/*.sdc)) $(SDC_FILE)
 
-.PHONY: all synth floorplan place cts route final picture clock-report check-targets \
+.PHONY: all synth floorplan place cts route final picture clock-report clock-limits-cases check-targets \
   ci-flow ci-check early FORCE
 
 all: final
@@ -67,6 +67,7 @@ FLOORPLAN_HOOKS = flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/macros
 PLACE_HOOKS = flow/scan_stitch.tcl flow/scan_enable.tcl flow/place_repair.tcl flow/slack_report.tcl
 CTS_HOOKS = flow/cts_setup.tcl flow/cts_repair.tcl flow/clock_report.tcl tools/clock_trunk.tcl
 ROUTE_HOOKS = flow/route_setup.tcl flow/route_report.tcl flow/fill.tcl
+ECO_HOOKS = flow/eco_modes.tcl $(ECO_TCL) $(MODE_SDC_FILES)
 FINAL_HOOKS = flow/final_setup.tcl
 
 synth: $(RESULTS)/1_synth.odb
@@ -93,11 +94,15 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_HOOKS)
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_HOOKS)
 	$(FLOW) do-cts
-	$(MAKE) --no-print-directory clock-report CLOCK_REPORT_ODB=$@ > /dev/null
+	$(MAKE) --no-print-directory clock-report CLOCK_REPORT_ODB=$@ CLOCK_JUDGE=0 > /dev/null
 
-# global and detailed routing, with the fillers
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(ROUTE_HOOKS)
+# global and detailed routing, with the fillers, then the change on the routed database for the last
+# timing misses of every mode, whose result the final step takes as the routed design
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(ROUTE_HOOKS) $(ECO_HOOKS)
 	$(FLOW) do-route
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/$(ECO_TCL) RUN_LOG_NAME_STEM=5_4_eco
+	grep '^eco:' $(FLOW_DIR)/logs/asap7/$(DESIGN)/base/5_4_eco.log
+	cp $(RESULTS)/5_4_eco.odb $@
 
 # the final report writes the design exchange file from the final database,
 # and the stream merge takes that file
@@ -128,6 +133,12 @@ picture:
 CLOCK_REPORT_ODB ?= $(LATEST_ODB)
 CLOCK_REPORT = $(BUILD_DIR)/clock_report.txt
 
+# the specification's insertion delay and skew of the core and fabric clocks, from the port, judged on
+# every layout but the tree's first estimate, which the clock tree stage reports for information
+CLOCK_JUDGE ?= 1
+CLOCK_INSERTION_PS = 380
+CLOCK_SKEW_PS = 60
+
 clock-report:
 	test -n "$(CLOCK_REPORT_ODB)"
 	rm -f $(CLOCK_REPORT)
@@ -142,6 +153,20 @@ clock-report:
 	  done; \
 	done
 	cat $(CLOCK_REPORT)
+	if [ "$(CLOCK_JUDGE)" = 1 ]; then \
+	  python3 flow/clock_limits.py $(CLOCK_REPORT) --insertion $(CLOCK_INSERTION_PS) --skew $(CLOCK_SKEW_PS) \
+	    --pending $(PENDING); \
+	fi
+
+# the judge of the clock report fails on a figure over its limit, a missing section and a row that it
+# cannot read
+clock-limits-cases:
+	for case in over short garbled; do \
+	  if python3 flow/clock_limits.py tests/cases/clock_report_$$case.txt --insertion $(CLOCK_INSERTION_PS) \
+	    --skew $(CLOCK_SKEW_PS) --pending /dev/null > /dev/null; then echo "clock limits: $$case passed"; exit 1; fi; \
+	done
+	python3 flow/clock_limits.py tests/cases/clock_report_over.txt --insertion $(CLOCK_INSERTION_PS) \
+	  --skew $(CLOCK_SKEW_PS) --pending /dev/null | grep FAIL
 
 # floorplan and scan targets
 CHECK_ODB ?= $(lastword $(sort $(wildcard $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb $(RESULTS)/5_route.odb)))
@@ -150,15 +175,19 @@ check-targets:
 	test -n "$(CHECK_ODB)"
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/check_targets.tcl CHECK_ODB=$(abspath $(CHECK_ODB)) RUN_LOG_NAME_STEM=check_targets
 
-# continuous integration: the flow at full size through detailed routing, the
-# floorplan and scan targets, and the routed design's own checks in each mode
+# continuous integration: the flow at full size to GDS, the floorplan and scan
+# targets, the routed design's own checks in each mode, the clock insertion and
+# skew limits and the SLVT share
 CI_ODB ?= $(RESULTS)/5_route.odb
-CI_DRC_REPORT ?= $(REPORTS)/5_route_drc.rpt
+CI_DRC_REPORT ?= $(REPORTS)/5_4_eco_drc.rpt
 PENDING = signoff/pending
 
-ci-flow: $(RESULTS)/5_route.odb
+ci-flow: $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory check-targets CHECK_ODB=$(abspath $(RESULTS)/5_route.odb)
 	$(MAKE) --no-print-directory ci-check
+	$(MAKE) --no-print-directory clock-report CLOCK_REPORT_ODB=$(abspath $(RESULTS)/6_final.odb)
+	$(MAKE) --no-print-directory clock-limits-cases
+	$(MAKE) --no-print-directory slvt-share
 
 ci-check:
 	test -s $(CI_ODB)
@@ -208,8 +237,23 @@ function-check:
 	  --out build/signoff/$(DESIGN).function
 
 # continuous integration
-ci: model-check function-check sim-checks ci-flow early equiv
-	@echo "ci: model, function checks, reset and mode-switch simulations, flow, early sign-off, equivalence"
-	@echo "ci: 7 passed, 0 failed"
+ci: model-check function-check sim-checks ci-flow scan-shift early equiv
+	@echo "ci: model, function checks, reset and mode-switch simulations, flow to GDS with its own checks, scan shift, early sign-off, equivalence"
+	@echo "ci: 8 passed, 0 failed"
 
-.PHONY: slvt-share model-check function-check ci
+# sign-off: every stage from synthesis to GDS, the sign-off command on the whole design in every mode,
+# then the project's own checks of the layout and the simulations; each step runs whatever the others
+# gave, and the target fails if any did
+SIGNOFF_OUT = build/signoff/$(DESIGN)
+SIGNOFF_STEPS = check-targets clock-report slvt-share sim-checks scan-shift
+
+signoff: $(RESULTS)/6_final.gds
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step CHECK_ODB=$(abspath $(RESULTS)/5_route.odb) \
+	    CLOCK_REPORT_ODB=$(abspath $(RESULTS)/6_final.odb) || { echo "signoff: $$step failed"; status=1; }; \
+	done; \
+	exit $$status
+
+.PHONY: slvt-share model-check function-check ci signoff

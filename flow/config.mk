@@ -54,9 +54,14 @@ export POST_DETAIL_PLACE_TCL = $(HOOKS)/place_repair.tcl
 
 # clock trees
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -max_skew 40
+# leaves of at most 32 registers within 25 um: the leaf stages of the core tree took 55 ps to its
+# latest register with up to 64 (run 25)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -max_skew 40 \
+  -sink_clustering_size 32 -sink_clustering_max_diameter 25
 export PRE_CTS_TCL = $(HOOKS)/cts_setup.tcl
 export POST_CTS_TCL = $(HOOKS)/cts_repair.tcl
+# a clock gate gets a copy for each further 100 um of the strip that its registers cover
+export CLOCK_GATE_SPAN = 100
 export CLOCK_TRUNK_TCL = $(TOOL_HOOKS)/clock_trunk.tcl
 
 # timing repair after the tree, both corners, with a margin for hold at the fast corner, and for
@@ -64,6 +69,12 @@ export CLOCK_TRUNK_TCL = $(TOOL_HOOKS)/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 15
+
+# the change on the routed database, every mode at both corners, with 5 ps of margin each way
+export ECO_MODES_TCL = $(HOOKS)/eco_modes.tcl
+export ECO_SDC_DIR = $(PROJECT_DIR)/constraints
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 5
 
 # global routing
 export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/route_setup.tcl

@@ -62,11 +62,12 @@ foreach inst $old_buffers {
   odb::dbInst_destroy $inst
 }
 
-# new drivers, placed and legalized with the tree
+# new drivers, placed and legalized with the tree; a net may not share its driver's name, which a
+# netlist reader takes for a second declaration
 proc scan_driver {name master location input} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
   $inst setLocation {*}$location
@@ -121,6 +122,65 @@ lappend skipped scan_clk {*}$::scan_clock_nets
 
 set_cts_config -skip_nets $skipped
 puts "clock tree setup: trees skip $skipped"
+
+# clock gate copies by region
+
+# a gate whose registers spread along the strip carried the clock across it twice, once in the tree
+# up to the gate and again in its own subtree behind it, and those subtrees set the insertion delay
+# (run 25: 180 um behind the pool's control gate, 391 ps at its registers). A gate's loads are taken
+# west to east in groups of at most CLOCK_GATE_SPAN um, and each group after the first gets a copy
+# of the gate with the same enable, test enable and clock, so that the tree reaches each group
+# before its gate. The copies are placed amid their loads below, like the gates
+set gate_span [ord::microns_to_dbu $::env(CLOCK_GATE_SPAN)]
+set copies 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match {ICG*} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  set keyed {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend keyed [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+    }
+  }
+  set groups {}
+  set group {}
+  set start ""
+  foreach item [lsort -integer -index 0 $keyed] {
+    lassign $item x iterm
+    if {$start ne "" && $x - $start > $gate_span} {
+      lappend groups $group
+      set group {}
+      set start ""
+    }
+    if {$start eq ""} {
+      set start $x
+    }
+    lappend group $iterm
+  }
+  lappend groups $group
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    incr index
+    set name "[$inst getName]_copy$index"
+    set copy [odb::dbInst_create [ord::get_db_block] [$inst getMaster] $name]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create [ord::get_db_block] "${name}_gclk"]
+    [$copy findITerm GCLK] connect $net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation {*}[$inst getLocation]
+    $copy setPlacementStatus PLACED
+    incr copies
+  }
+}
+global_connect
+puts "clock tree setup: $copies clock gate copies"
 
 # clock gates amid their registers
 
