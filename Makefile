@@ -1,4 +1,5 @@
 DESIGN = vrx
+DESIGN_TOP = vrx_top
 LANES ?= 3
 
 BUILD_DIR ?= build/$(DESIGN)
@@ -21,7 +22,7 @@ MODES = full lite shift
 MODE_SDC_FILES = $(foreach mode,$(MODES),constraints/vrx_$(mode).sdc)
 SDC_FILES = $(filter-out $(MODE_SDC_FILES) $(FLOW_SDC_FILE),$(wildcard constraints/*.sdc)) $(SDC_FILE)
 
-.PHONY: all synth floorplan place cts route final picture clock-report clock-limits-cases check-targets \
+.PHONY: all synth floorplan place cts route final handoff picture clock-report clock-limits-cases check-targets \
   ci-flow ci-check early FORCE
 
 all: final
@@ -167,6 +168,26 @@ clock-limits-cases:
 	done
 	python3 flow/clock_limits.py tests/cases/clock_report_over.txt --insertion $(CLOCK_INSERTION_PS) \
 	  --skew $(CLOCK_SKEW_PS) --pending /dev/null | grep FAIL
+
+# hand-off views of the final layout: GDS, LEF abstract, Liberty at the slow and fast corners, netlist,
+# SPEF and the constraints of every mode
+HANDOFF_DIR = $(BUILD_DIR)/handoff
+
+handoff: $(RESULTS)/6_final.gds
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	for corner in slow fast; do \
+	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_$${corner} \
+	    HANDOFF_ODB=$(abspath $(RESULTS)/6_final.odb) HANDOFF_SDC=$(abspath constraints/vrx_full.sdc) \
+	    HANDOFF_CORNER=$${corner} HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) > /dev/null || exit 1; \
+	done
+	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/$(DESIGN_TOP).gds
+	for sdc in constraints/*.sdc; do sed -e '/^source constraints\//s|constraints/||' $$sdc > $(HANDOFF_DIR)/$$(basename $$sdc); done
+	for view in $(DESIGN_TOP).gds $(DESIGN_TOP).lef $(DESIGN_TOP).v $(DESIGN_TOP).slow.lib $(DESIGN_TOP).fast.lib \
+	  $(DESIGN_TOP).slow.spef $(DESIGN_TOP).fast.spef vrx_full.sdc vrx_lite.sdc vrx_shift.sdc; do \
+	  test -s $(HANDOFF_DIR)/$$view || { echo "hand-off: no $$view"; exit 1; }; \
+	done
+	ls -l $(HANDOFF_DIR)
 
 # floorplan and scan targets
 CHECK_ODB ?= $(lastword $(sort $(wildcard $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb $(RESULTS)/5_route.odb)))
