@@ -16,8 +16,12 @@ filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
 
-# the fillers' metal is drawn again around the wires, and the router's report is the stage's
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+# the fillers' metal is drawn again around the wires; markers that the router leaves are mended in
+# place, and a check of the whole wiring afterwards is the stage's report
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt -verbose 1
+set markers [finish_route]
+puts "eco: $markers router markers left after mending"
+drt::check_drc -output_file $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 eco_slack_report "after the change"
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
