@@ -1,10 +1,14 @@
 include = "signoff/vrx.limits.toml"
 design = "design.json"
 
+# the build folder of the layout to judge; -D build=FOLDER judges another
+[vars]
+build = "build/vrx"
+
 [files]
-synth = "build/vrx/synth/vrx.v"
-def = "build/vrx/flow/results/asap7/vrx/base/6_final.def"
-gds = "build/vrx/flow/results/asap7/vrx/base/6_final.gds"
+synth = "$build/synth/vrx.v"
+def = "$build/flow/results/asap7/vrx/base/6_final.def"
+gds = "$build/flow/results/asap7/vrx/base/6_final.gds"
 
 # modes, the main one first
 [[mode]]
@@ -137,5 +141,5 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 
 [[allow]]
 what = "constant_output"
-names = ["axi_awsize", "axi_awburst", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]"]
-reason = "every burst is INCR with 32-byte beats, starts 32-byte aligned and has at most 16 beats"
+names = ["axi_awsize", "axi_awburst"]
+reason = "every burst is INCR with 32-byte beats; the aligned low address bits and the upper length bits come from registers that stay zero, so they are no constant outputs in the netlist"
