@@ -749,7 +749,12 @@ Clock trees
 
 One core tree is built for both functional modes. Its buffers and clock
 gates, and those of the fab tree, are SLVT cells, and the core trunk runs on
-M7. The insertion delay of ``core_clk`` is budgeted by stage from the pin.
+M7. A clock gate whose registers cover more than 100 um of the strip gets a
+copy, with the same enable, test enable and clock, for each further 100 um,
+and each gate and copy stands amid its registers, so that the tree carries
+the clock along the strip before the gates and not behind them. The leaves
+hold at most 32 registers within 25 um. The insertion delay of ``core_clk``
+is budgeted by stage from the pin.
 
 .. list-table:: Core insertion budget
    :header-rows: 1
@@ -1038,8 +1043,45 @@ Power grid
 The standard-cell rails run on M1 and M2. Straps on M5, M6 and M7 feed the
 rails, and straps on M8 and M9 carry power only. The M9 straps are the
 block's supply pins. Each SRAM gets a grid of M5 straps over the
-macro, tied to its M4 supply pins. Static IR drop is held to 2% of the
-supply on each rail (12.6 mV at 0.63 V), with the macros estimated at 3 mW
+macro, tied to its M4 supply pins.
+
+.. list-table:: Straps of each supply
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - Layer
+     - Width (um)
+     - Pitch of a pair (um)
+     - Connects to
+   * - M1, M2
+     - 0.018
+     - 0.54 (rails)
+     - each other, and M5 through M3 and M4
+   * - M5
+     - 0.216
+     - 5.4
+     - M6; over the SRAMs, 0.12 at 2.7 to their M4 pins
+   * - M6
+     - 0.288
+     - 5.4
+     - M7
+   * - M7
+     - 0.544
+     - 5.4
+     - M8
+   * - M8, M9
+     - 1.6
+     - 10.8
+     - each other; M9 straps are the pins
+
+M8 and M9 run at the pitch that leaves their taps 10.8 um apart, since
+they carry no signal. The straps take about a tenth of M5 and a quarter of
+M7; global routing of run 28 then used 20% of the signal tracks left on M5
+and 22% on M7.
+
+Static IR drop is held to 2% of the
+supply on each rail (14 mV at the typical 0.7 V that the drop is read at;
+12.6 mV at 0.63 V), with the macros estimated at 3 mW
 for each ``256x128`` and 1.5 mW for each other macro (93 mW for all 46).
 The cell power comes from the activity of the sustained workload run.
 

@@ -1,4 +1,9 @@
 # die five times as wide as high, its core holding cells and macros at 62 percent
+
+# the outline is fixed at RTL freeze: 418 rows of core, 575.1 x 115.02 um of die, which the frozen
+# netlist fills to 61.75% (run 26). The netlist's own size is still measured, and the floorplan check
+# fails if its utilization drifts more than half a point from 62%
+set frozen_rows 418
 set utilization 0.62
 set aspect 5
 set row_height 0.27
@@ -21,10 +26,15 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 
-# core height h from (aspect * (h + 2m) - 2m) * h = core area, rounded up to whole rows
+# core height h from (aspect * (h + 2m) - 2m) * h = core area, rounded up to whole rows, as the netlist
+# alone would ask, against the frozen rows
 set b [expr {2.0 * $margin * ($aspect - 1)}]
 set height [expr {(-$b + sqrt($b * $b + 4.0 * $aspect * $core_area)) / (2.0 * $aspect)}]
-set rows [expr {int(ceil($height / $row_height))}]
+set asked_rows [expr {int(ceil($height / $row_height))}]
+if {$asked_rows != $frozen_rows} {
+  puts "outline: the netlist at 62% would take $asked_rows rows; the frozen outline keeps $frozen_rows"
+}
+set rows $frozen_rows
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2 * $margin}]
 set die_width [expr {$aspect * $die_height}]
