@@ -310,12 +310,115 @@ stays enabled while its bank is idle repeats the bank's last access, which
 writes the same word to the same row again or reads data that the read
 select discards.
 
+Surviving mutants
+-----------------
+
+The sign-off command's mutant check passes (run 26: 26 of the 30 mutants
+over all modules killed, the 20 in control logic all killed). Four survive
+every run, and no test at the ports can tell any of them from the design:
+
+- 9, ``rtl/vrx_xing_reset.v``: side A's request logic decodes the stop state
+  where it should decode the run state. In the run state the request then
+  follows the release state's branch, which differs only when the
+  synchronized acknowledge or the delayed partner reset is high, and in the
+  stop state the moved branch can only raise a request that is already high.
+  A formal proof on a scratch copy of the module, with both clocks free and
+  each reset held for at least three edges of both clocks of the crossing,
+  showed that the acknowledge and the delayed partner reset are never high in
+  the run state, and that the outputs of the changed module equal the
+  original's from each side's first reset on; with shorter resets they can
+  differ. The minimum reset lengths of the Atsugi-VRX interface specification
+  (Resets and modes) give at least four edges of each clock.
+- 18, ``rtl/vrx_ingest.v``: the ingest FIFO's core side reads a word only
+  every second cycle (see above). Even when a full FIFO drains after
+  back-pressure, the lanes and the header slots take less than half-rate
+  reads give one port, and the interface specification bounds no latency.
+- 25, ``rtl/vrx_clock_gate.v``: a pool bank's clock gate with its test enable
+  inverted stays open in functional use. The registers behind it (write
+  flag, row and data) are used only by the macros, and only in the cycle
+  after an access, when the bank enable on the free clock is 1; they load at
+  the access edge whether the gate opens for that access alone or in every
+  cycle. A formal comparison of a scratch copy of the bank with ``test_mode``
+  free found the macros' operations and the read select equal. Only the
+  bank's power changes. In shift the inverted enable would stop the scan clock
+  of those flops, which the scan shift simulation of the routed netlist
+  covers.
+- 27, ``rtl/vrx_ram_256x128.v``: a pool macro stays enabled while its bank
+  is idle (see above). Between a core reset and the bank's first access the
+  repeated operation is whatever the bank registers took while the gate was
+  open in reset, possibly a write of any data to any row. It stops at the
+  first access and can only land on a row that a segment writes again before
+  any read, because the tile writer reads only the words that its segment
+  has written (interface specification, Concurrent requests).
+
+The proofs for 9 and 25 ran once with the formal tools on scratch copies of
+the two modules. They are not part of the repository and do not run in CI.
+
 The testbench does not cover R6, R9, R11, R12 and S4. The design review
 assigns them to the scan shift simulation, the skew and insertion script and
-the timing reports, and it names the four-state reset simulation for R5, R8
-and S1 besides these runs. The width of the pulses on the core clock mux
+the timing reports (see below), and it names the four-state reset simulation
+for R5, R8 and S1 besides these runs. The width of the pulses on the core clock mux
 output during a mode switch is not visible at the ports and is left to the
 mode-switch simulation script.
+
+Scan shift simulation
+=====================
+
+``make scan-shift`` simulates shift on the routed netlist, four-state, with
+the kit's functional cell models and the project's SRAM models, and no cell
+delays. ``tb/scan_chains.py`` first traces the 16 chains in the netlist, from
+``scan_in[i]`` through the scan input and output of each scan flop and the
+buffers and inverters that repair put on the chain nets, to ``scan_out[i]``.
+It writes each chain's length and polarity for the bench and fails on a
+chain that breaks, forks, loops or ends on another output, on a scan flop
+on no chain or on two, on a count of chains other than 16 and on a netlist
+statement that it cannot read.
+
+The bench ``tb/vrx_scan_tb.sv`` holds ``test_mode`` and ``scan_en`` at 1 and
+shifts on ``scan_clk`` at 10 ns, with the functional clocks running at their
+periods and every data input random in each cycle. ``core_clk_sel`` toggles
+about one cycle in eight, both core sources stop for 40 cycles and the core
+reset is held for 30 cycles during shift, which clears both enables of the
+core clock mux (design review R6). It shifts 2 x 1447 + 100 cycles of
+random data, then all zeros, all ones and ``0011`` for 1463 cycles each,
+and compares every ``scan_out`` bit in every cycle against the input of the
+chain's length before, inverted where the chain inverts, as four-state
+values, so that an unknown output fails. The last line is ``SCAN PASS`` or
+``SCAN FAIL``.
+
+On run 26 it passed with seed 1 in 82 seconds: chains 0 to 12 hold 1,447
+flops each, chain 13 (mac) 1,138, chain 14 (fab) 682 and chain 15 (apb) 99,
+20,730 in all. It was seen to fail on copies of the routed netlist with one
+fault each: the core clock mux's scan clock enable wired to
+``core_clk_sel`` (chains 0 to 12 failed, 13 to 15 passed), the same enable
+tied low, one scan enable tied low (chain 15 alone failed), a cell without a
+model (the simulator stopped) and the scan inputs of two chains swapped (the
+tracer stopped). The tracer alone failed on a tied scan input, a truncated
+netlist, a cut statement, a renamed scan port, an extra scan flop and an
+unknown cell on a chain. The simulation has no delays, so it shows the shift
+logic and the chain order; shift timing is the sign-off slack check's.
+
+Checks of the layout
+====================
+
+The project's own scripts judge the targets that the sign-off command does
+not measure, each on the final layout, and each fails where it cannot run:
+
+- ``make check-targets``: outline, starting utilization (62%), placed
+  utilization, macros, pins, layers and the scan chains and enable tree,
+- ``make clock-report``: insertion delay (380 ps) and skew (60 ps) of
+  ``core_clk`` and ``fab_clk`` from the port, in full and lite, at the slow
+  and fast corners; ``flow/clock_limits.py`` judges the report and fails on
+  its three written cases (``make clock-limits-cases``),
+- ``make slvt-share``: share of SLVT cells (28%),
+- ``make xcheck`` and ``make mode-switch``: the four-state reset simulation
+  and the mode-switch simulation,
+- ``make scan-shift``.
+
+The constraints set no slew limit on the clock paths, so no clock-path slew
+script is needed; the sign-off command's electrical check reads the
+libraries' slew limits at every pin. ``make signoff`` runs the sign-off
+command and then all of these.
 
 Running
 =======

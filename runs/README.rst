@@ -44,6 +44,9 @@ Run   Stage reached          Setup WNS Setup TNS Hold WNS Overflow  DRC   Area (
 23    detailed route (CI)    -60.7     not kept  0.0      not kept  0     not kept    ``23-three-lanes.rst``
 24    detailed route (CI)    0.0       0         -88.7    not kept  0     not kept    ``23-three-lanes.rst``
 25    final                  0.0       0         -21.3    not kept  0     not kept    ``23-three-lanes.rst``
+26    final, change stage    0.0       0         0.0      1,228     0     44,503      ``26-clock-gate-copies-and-eco.rst``
+27    final, change stage    0.0       0         0.0      not kept  0     not kept    ``27-power-grid.rst``
+28    final, change stage    0.0       0         0.0      1,901     0     44,577      ``27-power-grid.rst``
 ===== ====================== ========= ========= ======== ========= ===== =========== =============================
 
 Run 00 is the trial clock tree that the flow had before timing repair; its
@@ -53,7 +56,13 @@ extraction and final step did not run. Runs 04 to 06 and 09 stopped at global
 routing with edges short of physical tracks. From run 07 on, every global route
 that passed had no gcell edge short of physical tracks.
 
-Run 22 is the flow as it stands. Its clock figures, from ``make clock-report``
+From run 26 on, the routed database passes through a scripted change stage
+in every mode at both corners before the final step, and the figures are
+the stage's own report after it (the ``eco:`` lines of its log); the
+whole sign-off command judged runs 26 and 28. Run 28 is the flow as it
+stands; its figures are in the README.
+
+Run 22's clock figures, from ``make clock-report``
 on the final database with extracted parasitics, are:
 
 ============================= ============== ============== ==============
@@ -74,3 +83,22 @@ against 22 ps on placement parasitics, so the margin is thin. The fabric clock
 meets both in every mode, and in lite it is the same tree as in full. The mux
 stage, budgeted at 60 ps, takes 67.5 ps: the tree builder's root buffer loads
 the mux with 12 fF (run 03).
+
+Run 28's clock figures, from ``make clock-report`` on its final database, which
+``flow/clock_limits.py`` judges against 380 and 60 ps:
+
+============================= ============== ============== ==============
+Figure (run 28)               full, slow     full, fast     lite, slow
+============================= ============== ============== ==============
+core clock insertion (ps)     368.6          235.5          366.9
+core clock skew (ps)          37.0           25.6           37.0
+core clock mux output (ps)    79.8           39.7           78.1
+core clock gates (ps)         222.7-340.5    139.6-220.0    221.1-338.9
+fabric clock insertion (ps)   292.3          181.7          292.3
+fabric clock skew (ps)        3.8            3.8            3.8
+============================= ============== ============== ==============
+
+The gate copies (52 gates and copies in this run) and the smaller leaves took
+the core clock from 391.0 ps in run 25 to 364.2 ps in run 26 and 368.6 ps in
+run 28, whose denser grid changed the placement. The mux stage still takes
+more than its 60 ps share, and the later stages make it up.
