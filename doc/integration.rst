@@ -141,8 +141,15 @@ leaves a register.
 Hand-off views
 ==============
 
-The Makefile builds these views from the routed database. The README of the
-repository states whether that layout is signed off.
+``make handoff`` builds these views from the final database into
+``build/vrx/handoff``. The Liberty model of each corner is written in a
+session of its own, from the full mode's constraints with the ports' driving
+cells taken off, so that the chip's own drivers count. The README of the
+repository states whether that layout is signed off. The mode constraints
+take their port budgets from the mean clock arrival at the registers through
+the sign-off command's SDC helper (``sdc.tcl``, which they source from its
+installed folder), so chip-level timing needs that helper or the budgets
+written out.
 
 .. list-table::
    :header-rows: 1
