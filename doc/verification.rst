@@ -415,8 +415,10 @@ not measure, each on the final layout, and each fails where it cannot run:
   and the mode-switch simulation,
 - ``make scan-shift``.
 
-The constraints set no slew limit on the clock paths, so no clock-path slew
-script is needed; the sign-off command's electrical check reads the
+The block is hardened as one level with no partition inside it, so no flat
+timing across a hierarchy is needed: the sign-off command times the whole
+layout in every mode. The constraints set no slew limit on the clock paths,
+so no clock-path slew script is needed; the sign-off command's electrical check reads the
 libraries' slew limits at every pin. ``make signoff`` runs the sign-off
 command and then all of these.
 
