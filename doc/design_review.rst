@@ -12,11 +12,13 @@ runs in the bench check of the sign-off command (20 of 20 items). The
 four-state reset simulation (``make xcheck``) passes. The mode-switch
 simulation (``make mode-switch``), the ``mode_switch`` run with a monitor at
 the core clock mux output, passes with a shortest pulse of 339 ps among
-42,271 judged. The routed and extracted design of run 15 meets setup and hold
-in full, lite and shift in the flow's own check. The core clock tree of run 15
-misses its targets (R9), and the scan shift simulation and the SLVT share have
-no result yet. The whole sign-off command has not been run on the layout, and
-the design is not signed off.
+42,271 judged. The scan shift simulation (``make scan-shift``) passes through
+all 16 chains of the routed netlist of runs 26 and 28. In run 28 the routed
+and extracted design meets setup and hold in full, lite and shift at both
+corners in the flow's change stage, the core clock meets its insertion delay
+and skew (368.6 ps and 37.0 ps at the slow corner) and the SLVT share is
+13.07%. The whole sign-off command's result on run 28 is in the README; the
+design is not signed off until it passes.
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +79,9 @@ the design is not signed off.
      - The ``AO222`` output stage has a ``scan_clk`` term under
        ``test_mode``, the select flops are outside the chains, and both core
        sources are defined in all modes.
-     - scan shift simulation through all 16 chains, not written yet
+     - scan shift simulation through all 16 chains with random patterns,
+       both core sources stopped and the core reset held during shift
+       (runs 26 and 28)
    * - R7
      - A reset of one domain left the FIFO pointers inconsistent. After a
        core reset alone the mac side saw 100 words in a 64-word FIFO, and
@@ -102,9 +106,10 @@ the design is not signed off.
      - Test selection merged into the ``AO222``, SLVT tree cells, the trunk
        on M7, an insertion budget by stage and a trial tree at the first
        floorplan.
-     - clock report of run 15 in full and lite. The core clock misses at the
-       slow corner, with up to 405.9 ps of insertion against 380 and 68.9 ps
-       of skew against 60, and stays open.
+     - clock report in full and lite at both corners, judged against 380
+       and 60 ps: run 28 reads 368.6 ps of insertion and 37.0 ps of skew at
+       the slow corner, after clock gate copies and smaller leaves (run 25
+       read 391.0 ps)
    * - R10
      - One context update per SRD missed line rate. The smallest three-row
        frames (113 bytes on the wire) need 663.7 M row updates a second on
@@ -122,16 +127,16 @@ the design is not signed off.
      - The cycle budget is derived with LVT flops and reduced between
        distant branches, and SLVT cells are kept for the context loop and
        the clock trees.
-     - routed timing of run 15, met in every mode, and the SLVT share,
-       without a result yet
+     - routed timing of run 28, met in every mode at both corners, and the
+       SLVT share, 13.07% against 28%
    * - R12
      - Reset synchronizers at the west end stretched the fab tree to 427 ps
        in RVT and the core reset path across the strip to 665 ps of 678 ps.
      - moderate
      - Each synchronizer sits at the root of its clock, and each unit registers
        the reset once.
-     - routed timing of run 15, met in every mode, and its clock report
-       (see R9)
+     - routed timing of run 28, met in every mode, and its clock report:
+       fab clock insertion 292.3 ps at the slow corner (see R9)
    * - S1
      - A core reset clears both mux enables and stops ``core_clk``. A core
        synchronizer of plain flops then never sees an edge while reset is
