@@ -71,7 +71,11 @@ foreach net $old_nets {
 }
 puts "scan enable tree: [llength $old_buffers] buffers of the placement removed, [llength $enable_pins] enable pins"
 
-set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
+# the leaves drive 24 enable pins close by; a buffer above them drives the buffers of a wider stretch
+# of the strip, up to half of it at the top, where a BUFx4 left 333 ps of slew against the
+# library's 320 ps (run 28), so the upper levels take a BUFx12f
+set leaf_master [$db findMaster BUFx4_ASAP7_75t_L]
+set upper_master [$db findMaster BUFx12f_ASAP7_75t_L]
 set sinks {}
 foreach iterm [$scan_enable getITerms] {
   if {[$iterm isInputSignal]} {
@@ -86,7 +90,7 @@ while {[llength $sinks] > 24} {
   set count 0
   foreach cluster [clusters $sinks 24] {
     set name "scan_enable_buffer_${level}_$count"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set buffer [odb::dbInst_create $block [expr {$level == 0 ? $leaf_master : $upper_master}] $name]
     set net [odb::dbNet_create $block "scan_enable_${level}_$count"]
     set x 0
     set y 0
