@@ -242,13 +242,14 @@ slvt-share:
 	  > $(BUILD_DIR)/slvt_share.log 2>&1 || { tail -5 $(BUILD_DIR)/slvt_share.log; exit 1; }
 	grep '^SLVT' $(BUILD_DIR)/slvt_share.log
 
-# the reference model's self-checks, and the committed vectors against a fresh generation
+# the reference model's self-checks, and the committed vectors against a fresh generation; the
+# written cases of the clock limit judge stand beside them
 model-check:
 	cd model && python3 -m unittest -q
 	rm -rf $(BUILD_DIR)/cases
 	mkdir -p $(BUILD_DIR)/cases
 	python3 model/gen_cases.py --out $(BUILD_DIR)/cases > /dev/null
-	diff -r -q tests/cases $(BUILD_DIR)/cases
+	diff -r -q -x 'clock_report_*.txt' tests/cases $(BUILD_DIR)/cases
 
 # the sign-off command's checks of the sources
 SIGNOFF_THREADS ?= 4
