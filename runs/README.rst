@@ -47,6 +47,7 @@ Run   Stage reached          Setup WNS Setup TNS Hold WNS Overflow  DRC   Area (
 26    final, change stage    0.0       0         0.0      1,228     0     44,503      ``26-clock-gate-copies-and-eco.rst``
 27    final, change stage    0.0       0         0.0      not kept  0     not kept    ``27-power-grid.rst``
 28    final, change stage    0.0       0         0.0      1,901     0     44,577      ``27-power-grid.rst``
+29    final, change stage    0.0       0         0.0      1,484     0     44,722      ``29-scan-enable-slew.rst``
 ===== ====================== ========= ========= ======== ========= ===== =========== =============================
 
 Run 00 is the trial clock tree that the flow had before timing repair; its
@@ -59,7 +60,7 @@ that passed had no gcell edge short of physical tracks.
 From run 26 on, the routed database passes through a scripted change stage
 in every mode at both corners before the final step, and the figures are
 the stage's own report after it (the ``eco:`` lines of its log); the
-whole sign-off command judged runs 26 and 28. Run 28 is the flow as it
+whole sign-off command judged runs 26, 28 and 29. Run 29 is the flow as it
 stands; its figures are in the README.
 
 Run 22's clock figures, from ``make clock-report``
