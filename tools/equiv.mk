@@ -14,6 +14,12 @@ EQUIV_CLOCKS = core_pll_clk serdes_clk mac_clk fab_clk apb_clk scan_clk
 
 # the scan chains exist only in the layout, so their outputs are left out on
 # both sides and the scan enable is held off
+
+# the clock tree step copies clock gates whose registers spread along the
+# strip; the checker takes gates for registers and finds no partner for the
+# copies in the reference, so each copy is folded back into its gate, after a
+# check that its clock, enable and test enable come from the gate's own
+# drivers through buffers and inverter pairs
 EQUIV_REMOVED_PORTS = scan_out
 EQUIV_CONSTANTS = scan_en=0
 
@@ -33,7 +39,7 @@ equiv: equiv-inputs
 # must end in a difference
 equiv-fault: equiv-inputs
 	$(EQUIV_PYTHON) tools/equiv_netlist.py --top $(EQUIV_TOP) $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) \
-	  --swap-pins $(EQUIV_FAULT) $(EQUIV_DIR)/flow.v $(EQUIV_IN)/net_fault.v
+	  --merge-gate-copies --swap-pins $(EQUIV_FAULT) $(EQUIV_DIR)/flow.v $(EQUIV_IN)/net_fault.v
 	$(call equiv_run,net_fault.v,job_fault.yaml,report_fault.json,1)
 
 equiv-inputs:
@@ -60,7 +66,7 @@ equiv-inputs:
 	fi
 	test -s $(EQUIV_DIR)/flow.v
 	$(EQUIV_PYTHON) tools/equiv_netlist.py --top $(EQUIV_TOP) $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) \
-	  $(EQUIV_DIR)/flow.v $(EQUIV_IN)/net.v
+	  --merge-gate-copies $(EQUIV_DIR)/flow.v $(EQUIV_IN)/net.v
 
 # reference
 	$(GATESYN) ref --top $(EQUIV_TOP) -G LANES=$(LANES) $(addprefix --lib ,$(EQUIV_LIBS)) \

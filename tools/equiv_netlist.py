@@ -57,11 +57,74 @@ def swap_pins(body, instance, first, second):
     return body[:match.start(1)] + swapped + body[match.end(1):]
 
 
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\((.*?)\);", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^()\s]+)?\s*\)")
+
+
+def instances(body):
+    found = {}
+    for match in INSTANCE.finditer(body):
+        cell, name, pins = match.groups()
+        if cell in ("module", "wire", "input", "output", "assign"):
+            continue
+        found[name.lstrip("\\")] = (cell, dict(PIN.findall(pins)), match)
+    return found
+
+
+def merge_gate_copies(body):
+    """Fold each clock gate copy (NAME_copyN) back into its gate. A copy is taken only
+    where its clock, enable and test enable come from the gate's own drivers through
+    buffers and inverter pairs; its gated clock net then becomes the gate's."""
+    cells = instances(body)
+    drivers = {}
+    for name, (cell, pins, _) in cells.items():
+        for pin in ("Y", "GCLK"):
+            if pins.get(pin):
+                drivers[pins[pin]] = (cell, pins)
+
+    def root(net):
+        inverted = 0
+        for _ in range(256):
+            if net not in drivers:
+                return net, inverted
+            cell, pins = drivers[net]
+            if re.match(r"(BUF|HB)", cell):
+                net = pins.get("A")
+            elif re.match(r"(CK)?INV", cell):
+                net = pins.get("A")
+                inverted ^= 1
+            else:
+                return net, inverted
+        fail(f"no driver found for {net} within 256 stages")
+
+    copies = sorted(name for name in cells if re.search(r"_copy\d+$", name) and cells[name][0].startswith("ICG"))
+    renames = {}
+    removed = []
+    for name in copies:
+        gate = re.sub(r"_copy\d+$", "", name)
+        if gate not in cells:
+            fail(f"clock gate copy {name} has no gate {gate}")
+        for pin in ("CLK", "ENA", "SE"):
+            if root(cells[name][1].get(pin)) != root(cells[gate][1].get(pin)):
+                fail(f"clock gate copy {name} differs from {gate} at pin {pin}")
+        renames[cells[name][1]["GCLK"]] = cells[gate][1]["GCLK"]
+        removed.append(cells[name][2])
+    for match in sorted(removed, key=lambda each: each.start(), reverse=True):
+        body = body[:match.start()] + body[match.end():]
+    for old, new in renames.items():
+        token = re.escape(old) + (r"(?=\s)" if old.startswith("\\") else r"\b")
+        body = re.sub(rf"^\s*wire\s+{token}\s*;\n", "", body, flags=re.M)
+        body = re.sub(token, lambda _: new, body)
+    print(f"equiv_netlist: {len(copies)} clock gate copies folded into their gates")
+    return body
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--swap-pins", nargs=3, metavar=("INSTANCE", "PIN", "PIN"))
+    parser.add_argument("--merge-gate-copies", action="store_true")
     parser.add_argument("netlist")
     parser.add_argument("output")
     args = parser.parse_args()
@@ -72,6 +135,8 @@ def main():
     body = text[start:end]
     for port in args.remove_port:
         body = remove_port(body, port)
+    if args.merge_gate_copies:
+        body = merge_gate_copies(body)
     if args.swap_pins:
         body = swap_pins(body, *args.swap_pins)
 
