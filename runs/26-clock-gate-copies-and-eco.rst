@@ -1,6 +1,6 @@
-=============================================================
+==============================================================
 Run 26: clock gate copies, smaller leaves and the change stage
-=============================================================
+==============================================================
 
 Run 25 left three items open: the core clock's insertion delay (391.0 ps from
 the port at the slow corner in full, against 380 ps), one shift hold path

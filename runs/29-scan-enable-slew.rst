@@ -26,7 +26,7 @@ mended layout. Run 29 took the same netlist from the floorplan to GDS in
 =========================================== ============ ============
 Figure                                      run 28       run 29
 =========================================== ============ ============
-scan enable pins over 320 ps of slew, SS    6            see README
+scan enable pins over 320 ps of slew, SS    6            0
 scan enable stages, deepest                 not kept     10
 setup WNS full, slow, after change (ps)     22.7         18.0
 hold WNS, all modes, after change (ps)      11.8         9.6
@@ -38,3 +38,13 @@ standard cells (SLVT share)                 94,699       96,150
 placed utilization                          68.9%        69.2%
 router violations after the change stage    0            0
 =========================================== ============ ============
+
+The whole sign-off command on run 29 took 96 minutes with ``-j 4`` and gave
+SIGNOFF PASS: 28 checks passed, among them slack (63 of 63 items, worst setup
++24.3 ps in full at the slow corner, worst hold +9.7 ps at the fast corner),
+electrical (19 of 19), clocks (27 of 27), IR drop (1.60% on VSS, 1.52% on
+VDD), DRC (no rule beyond those that stock blocks break), LVS, equivalence,
+gate-level simulation and mutants. Its summary is
+``signoff/reports/vrx.run29.txt``, and its main figures stand in
+``runs/signoff.csv`` (``--record``).
+
