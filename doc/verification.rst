@@ -415,6 +415,13 @@ not measure, each on the final layout, and each fails where it cannot run:
   and the mode-switch simulation,
 - ``make scan-shift``.
 
+Each was seen to fail on a bad input: the SLVT share on a layout with every
+cell swapped to SLVT, the four-state reset simulation and the pulse monitor
+of the mode-switch simulation on damaged copies of the RTL (a register left
+without reset, a mux without its enable interlock), the floorplan, scan and
+routed-design checks on the faults of run 16, the clock judge on its three
+written cases and the scan shift simulation on the faults above.
+
 The block is hardened as one level with no partition inside it, so no flat
 timing across a hierarchy is needed: the sign-off command times the whole
 layout in every mode. The constraints set no slew limit on the clock paths,
