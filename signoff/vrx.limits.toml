@@ -105,3 +105,9 @@ max = 4.0
 [[goal]]
 figure = "bench_line_rate_pct"
 min = 100.0
+
+# outline, fixed at RTL freeze: 575.1 x 115.02 um (5:1), 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 66140.0
+max = 66150.0
