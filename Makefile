@@ -258,20 +258,25 @@ function-check:
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/$(DESIGN).function
 
-# continuous integration
-ci: model-check function-check sim-checks ci-flow scan-shift early equiv
-	@echo "ci: model, function checks, reset and mode-switch simulations, flow to GDS with its own checks, scan shift, early sign-off, equivalence"
-	@echo "ci: 8 passed, 0 failed"
+# continuous integration: make stops at the first step that fails, so the count is printed only
+# when every step has run and passed
+CI_STEPS = model-check function-check sim-checks ci-flow scan-shift early equiv
+
+ci: $(CI_STEPS)
+	@echo "ci: $(words $(CI_STEPS)) steps ran and passed: $(CI_STEPS)"
 
 # sign-off: every stage from synthesis to GDS, the sign-off command on the whole design in every mode,
 # then the project's own checks of the layout and the simulations; each step runs whatever the others
 # gave, and the target fails if any did
+# RELEASE=1 applies the sign-off command's release bars, under which nothing may be open
 SIGNOFF_OUT = build/signoff/$(DESIGN)
+RELEASE ?= 0
+SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release)
 SIGNOFF_STEPS = check-targets clock-report slvt-share sim-checks scan-shift
 
 signoff: $(RESULTS)/6_final.gds
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) || status=1; \
 	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step CHECK_ODB=$(abspath $(RESULTS)/5_route.odb) \
 	    CLOCK_REPORT_ODB=$(abspath $(RESULTS)/6_final.odb) || { echo "signoff: $$step failed"; status=1; }; \
