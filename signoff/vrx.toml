@@ -143,3 +143,24 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 what = "constant_output"
 names = ["axi_awsize", "axi_awburst"]
 reason = "every burst is INCR with 32-byte beats; the aligned low address bits and the upper length bits come from registers that stay zero, so they are no constant outputs in the netlist"
+
+# surviving mutants of the clock gates and pool macros, caught by the idle pool simulation
+[[fault]]
+patch = "tests/cases/mutant25_bank_gate_open.patch"
+command = "make pool-idle"
+says = "POOL FAIL bank 0: gated clock pulsed in idle cycles"
+
+[[fault]]
+patch = "tests/cases/mutant25_register_gate_open.patch"
+command = "make pool-idle"
+says = "POOL FAIL gated clock pulsed with its enable low in vrx_tb.dut.u_regs.u_bank_gate"
+
+[[fault]]
+patch = "tests/cases/mutant27_macro_enable_idle.patch"
+command = "make pool-idle"
+says = "POOL FAIL bank 3: macro enabled in idle cycles"
+
+# a tile writer that is slow at line rate, caught by the latency bound
+[[fault]]
+patch = "tests/cases/latency_slow_writer.patch"
+fails = "bench"

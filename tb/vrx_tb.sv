@@ -759,6 +759,160 @@ module vrx_tb;
     end
   end
 
+  // frame latency
+  // Each frame's last beat taken at rx is paired with the W beat that writes the repacked last
+  // pixel group of its last row. Rows of one port are written in frame order, so only the oldest
+  // waiting frame of each port can match. In the runs that measure, every frame that passes these
+  // checks has a flow and lies within its tile, so a frame left waiting is a write that never came.
+  localparam real LATENCY_FULL_NS = 70.0;
+  localparam real LATENCY_LITE_NS = 95.0;
+
+  bit [1:0] latency_ports = 2'b00;
+  real latency_bound = 0.0;
+  bit [7:0] received [2][$];
+  bit received_line_rate [2];
+  real waiting_taken [2][$];
+  bit [39:0] waiting_group [2][$];
+  bit waiting_bounded [2][$];
+  real latency_worst [2][2];
+  int latency_frames [2][2];
+
+  // payload checks of the verdict table, all but the flow lookup
+  function automatic int last_group_end(int port, bit error);
+    int size;
+    int rows;
+    int payload;
+    int ip_length;
+    int udp_length;
+    size = received[port].size();
+    if (error || size < 62)
+      return -1;
+    if ({received[port][12], received[port][13]} != 16'h0800 || received[port][14] != 8'h45)
+      return -1;
+    if ((received[port][20] & 8'h3F) != 8'h00 || received[port][21] != 8'h00 || received[port][23] != 8'd17)
+      return -1;
+    if (received[port][42] != 8'h80)
+      return -1;
+    rows = 0;
+    payload = 0;
+    for (int row = 0; row < 3; row++) begin
+      int offset;
+      int length;
+      offset = 56 + 6 * row;
+      if (offset + 6 > size)
+        return -1;
+      length = int'({received[port][offset], received[port][offset + 1]});
+      if (length == 0 || length % 5 != 0)
+        return -1;
+      payload += length;
+      rows++;
+      if (!received[port][offset + 4][7])
+        break;
+      if (row == 2)
+        return -1;
+    end
+    ip_length = int'({received[port][16], received[port][17]});
+    udp_length = int'({received[port][38], received[port][39]});
+    if (ip_length != 20 + udp_length || udp_length != 22 + 6 * rows + payload || size < 14 + ip_length)
+      return -1;
+    return 56 + 6 * rows + payload;
+  endfunction
+
+  function automatic void frame_taken(int port, bit error);
+    int last_end;
+    bit [39:0] value;
+    last_end = last_group_end(port, error);
+    if (last_end < 0)
+      return;
+    for (int index = 0; index < 5; index++)
+      value[39 - 8 * index -: 8] = received[port][last_end - 5 + index];
+    waiting_taken[port].push_back($realtime);
+    waiting_group[port].push_back({value[9:0], value[19:10], value[29:20], value[39:30]});
+    waiting_bounded[port].push_back(latency_bound > 0.0 && received_line_rate[port]);
+  endfunction
+
+  always @(posedge mac_clk) begin
+    for (int port = 0; port < 2; port++) begin
+      if (!latency_ports[port] || !rst_mac_n || !rx_tvalid[port] || !rx_tready[port])
+        continue;
+      if (received[port].size() == 0)
+        received_line_rate[port] = send_pacing[port] == PACE_LINE_RATE;
+      for (int lane = 0; lane < 64; lane++)
+        if (rx_tkeep[port][lane])
+          received[port].push_back(rx_tdata[port][8 * lane +: 8]);
+      if (rx_tlast[port]) begin
+        frame_taken(port, rx_tuser[port]);
+        received[port].delete();
+      end
+    end
+  end
+
+  // called on the last beat of a burst, after its bytes are stored
+  function automatic void latency_write(bit [31:0] beat_address, bit [31:0] strobe);
+    bit [31:0] last_byte;
+    bit [39:0] written;
+    int port;
+    int bounded;
+    real latency;
+    last_byte = beat_address;
+    for (int lane = 0; lane < 32; lane++)
+      if (strobe[lane])
+        last_byte = beat_address + lane;
+    for (int index = 0; index < 5; index++) begin
+      if (!memory.exists(last_byte - 4 + index))
+        return;
+      written[8 * index +: 8] = memory[last_byte - 4 + index];
+    end
+    port = -1;
+    for (int candidate = 0; candidate < 2; candidate++)
+      if (waiting_group[candidate].size() > 0 && waiting_group[candidate][0] == written
+          && (port < 0 || waiting_taken[candidate][0] < waiting_taken[port][0]))
+        port = candidate;
+    if (port < 0)
+      return;
+    latency = $realtime - waiting_taken[port][0];
+    bounded = waiting_bounded[port][0];
+    if (bounded && latency > latency_bound)
+      fail($sformatf("rx%0d frame taken at %0.3f ns had its last byte written %0.1f ns later, bound %0.0f ns",
+                     port, waiting_taken[port][0], latency, latency_bound));
+    if (latency > latency_worst[port][bounded])
+      latency_worst[port][bounded] = latency;
+    latency_frames[port][bounded]++;
+    void'(waiting_taken[port].pop_front());
+    void'(waiting_group[port].pop_front());
+    void'(waiting_bounded[port].pop_front());
+  endfunction
+
+  function automatic void latency_report();
+    string unbounded;
+    unbounded = latency_bound > 0.0 ? "sent back to back" : "under back-pressure";
+    for (int port = 0; port < 2; port++) begin
+      if (!latency_ports[port])
+        continue;
+      if (waiting_taken[port].size() > 0)
+        fail($sformatf("%0d frames taken at rx%0d never had their last byte written, the first taken at %0.3f ns",
+                       waiting_taken[port].size(), port, waiting_taken[port][0]));
+      if (latency_frames[port][1] == 0 && (latency_bound > 0.0 || latency_frames[port][0] == 0))
+        fail($sformatf("no frame taken at rx%0d was measured%s", port, latency_bound > 0.0 ? " at line rate" : ""));
+      if (latency_frames[port][1] > 0)
+        $display("LATENCY rx%0d worst %0.1f ns bound %0.0f ns (%0d frames at line rate)", port,
+                 latency_worst[port][1], latency_bound, latency_frames[port][1]);
+      if (latency_frames[port][0] > 0)
+        $display("LATENCY rx%0d worst %0.1f ns no bound (%0d frames %s)", port, latency_worst[port][0],
+                 latency_frames[port][0], unbounded);
+    end
+  endfunction
+
+  initial begin
+    for (int port = 0; port < 2; port++) begin
+      received_line_rate[port] = 1'b0;
+      for (int bounded = 0; bounded < 2; bounded++) begin
+        latency_worst[port][bounded] = 0.0;
+        latency_frames[port][bounded] = 0;
+      end
+    end
+  end
+
   // AXI4 write slave
 
   bit [7:0] aw_stall = 8'd0;
@@ -1014,6 +1168,8 @@ module vrx_tb;
           if (trap_armed && burst_beat == 0 && burst_length >= trap_length)
             trap_fired = 1'b1;
           if (axi_wlast || burst_beat == burst_length) begin
+            if (latency_ports != 2'b00 && axi_wstrb != 32'h0)
+              latency_write(beat_address, axi_wstrb);
             burst_complete();
             burst_active = 1'b0;
             draw = xorshift(slave_random);
@@ -1581,6 +1737,17 @@ module vrx_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "";
+
+    // latency at line rate with the frame store always ready, and under back-pressure without a bound
+    if (test_name == "workload") begin
+      latency_ports = 2'b11;
+      latency_bound = LATENCY_FULL_NS;
+    end else if (test_name == "lite") begin
+      latency_ports = 2'b01;
+      latency_bound = LATENCY_LITE_NS;
+    end else if (test_name == "axi_stress" || test_name == "pool_exhaust")
+      latency_ports = 2'b11;
+
     verbose = $test$plusargs("verbose");
     if ($value$plusargs("period_ns=%f", pll_period))
       $display("core_pll_clk period %0.4f ns", pll_period);
@@ -1597,6 +1764,7 @@ module vrx_tb;
         run_commands();
       join_any
     end
+    latency_report();
     if (frames_cut[0] + frames_cut[1] > 0)
       $display("frames cut by rst_mac_n: %0d on rx0, %0d on rx1", frames_cut[0], frames_cut[1]);
     if (error_count == 0) begin
