@@ -169,25 +169,73 @@ clock-limits-cases:
 	python3 flow/clock_limits.py tests/cases/clock_report_over.txt --insertion $(CLOCK_INSERTION_PS) \
 	  --skew $(CLOCK_SKEW_PS) --pending /dev/null | grep FAIL
 
-# hand-off views of the final layout: GDS, LEF abstract, Liberty at the slow and fast corners, netlist,
-# SPEF and the constraints of every mode
+# hand-off views of the final layout: GDS, LEF abstract, netlist, and at the slow and fast corners
+# Liberty, SPEF and the constraints of every mode as flat files whose port delays are numbers
 HANDOFF_DIR = $(BUILD_DIR)/handoff
+FLOW_LOGS = $(FLOW_DIR)/logs/asap7/$(DESIGN)/base
+HANDOFF_VIEWS = $(DESIGN_TOP).gds $(DESIGN_TOP).lef $(DESIGN_TOP).v \
+  $(foreach corner,slow fast,$(DESIGN_TOP).$(corner).lib $(DESIGN_TOP).$(corner).spef \
+    $(foreach mode,$(MODES),vrx_$(mode).$(corner).sdc))
 
+# each mode's constraints are written flat in OpenROAD, the timer of sign-off, and read back alone in
+# OpenSTA on the netlist, the kit's Liberty and the SPEF, which must give the same slack in every path
+# group and the same constraint checks
 handoff: $(RESULTS)/6_final.gds
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	for corner in slow fast; do \
-	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_$${corner} \
+	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_$${corner} HANDOFF_STEP=views \
 	    HANDOFF_ODB=$(abspath $(RESULTS)/6_final.odb) HANDOFF_SDC=$(abspath constraints/vrx_full.sdc) \
 	    HANDOFF_CORNER=$${corner} HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) > /dev/null || exit 1; \
 	done
 	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/$(DESIGN_TOP).gds
-	for sdc in constraints/*.sdc; do sed -e '/^source constraints\//s|constraints/||' $$sdc > $(HANDOFF_DIR)/$$(basename $$sdc); done
-	for view in $(DESIGN_TOP).gds $(DESIGN_TOP).lef $(DESIGN_TOP).v $(DESIGN_TOP).slow.lib $(DESIGN_TOP).fast.lib \
-	  $(DESIGN_TOP).slow.spef $(DESIGN_TOP).fast.spef vrx_full.sdc vrx_lite.sdc vrx_shift.sdc; do \
+	for corner in slow fast; do \
+	  for mode in $(MODES); do \
+	    $(FLOW) run OPENROAD_EXE=openroad RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_$${mode}_$${corner} \
+	      HANDOFF_STEP=write HANDOFF_MODE=$${mode} HANDOFF_CORNER=$${corner} HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
+	      HANDOFF_SDC=constraints/vrx_$${mode}.sdc HANDOFF_REFERENCE=$(abspath $(REPORTS))/handoff_$${mode}_$${corner}.txt \
+	      > /dev/null || { tail -5 $(FLOW_LOGS)/handoff_$${mode}_$${corner}.log; exit 1; }; \
+	    $(FLOW) run OPENROAD_EXE=sta RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_check_$${mode}_$${corner} \
+	      HANDOFF_STEP=check HANDOFF_MODE=$${mode} HANDOFF_CORNER=$${corner} HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
+	      HANDOFF_SDC=constraints/vrx_$${mode}.sdc HANDOFF_REFERENCE=$(abspath $(REPORTS))/handoff_$${mode}_$${corner}.txt \
+	      HANDOFF_SUMMARY=$(abspath $(REPORTS))/handoff_check_$${mode}_$${corner}.txt > /dev/null; \
+	    status=$$?; \
+	    grep '^hand-off:' $(FLOW_LOGS)/handoff_check_$${mode}_$${corner}.log || tail -5 $(FLOW_LOGS)/handoff_check_$${mode}_$${corner}.log; \
+	    [ $$status = 0 ] || exit 1; \
+	  done; \
+	done
+	for view in $(HANDOFF_VIEWS); do \
 	  test -s $(HANDOFF_DIR)/$$view || { echo "hand-off: no $$view"; exit 1; }; \
 	done
 	ls -l $(HANDOFF_DIR)
+
+# timing of every mode at the slow and fast corners on the final database, with the parasitics that
+# the sign-off command extracted from the same layout, and a short excerpt of each mode for the
+# repository: make timing-reports SIGNOFF_RUN=build/signoff/vrx TITLE="..."
+TIMING_SPEF_SLOW ?= $(SIGNOFF_RUN)/parasitics/SS.spef
+TIMING_SPEF_FAST ?= $(SIGNOFF_RUN)/parasitics/FF.spef
+TIMING_SPEF_SOURCE ?= extracted by the sign-off command in $(SIGNOFF_RUN)
+TIMING_EXCERPT = signoff/reports/$(DESIGN).timing
+
+.PHONY: timing-reports
+timing-reports: $(RESULTS)/6_final.gds
+	test -n "$(TITLE)"
+	test -s $(SIGNOFF_RUN)/report.json
+	for mode in $(MODES); do \
+	  for corner in slow fast; do \
+	    case $$corner in slow) spef=$(abspath $(TIMING_SPEF_SLOW));; fast) spef=$(abspath $(TIMING_SPEF_FAST));; esac; \
+	    test -s $$spef || { echo "timing reports: no parasitics in $$spef"; exit 1; }; \
+	    $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/timing_report.tcl RUN_LOG_NAME_STEM=timing_$${mode}_$${corner} \
+	      TIMING_ODB=$(abspath $(RESULTS)/6_final.odb) TIMING_SDC=constraints/vrx_$${mode}.sdc TIMING_MODE=$${mode} \
+	      TIMING_CORNER=$${corner} TIMING_SPEF=$$spef TIMING_SPEF_SOURCE="$(TIMING_SPEF_SOURCE)" \
+	      TIMING_REPORT_FILE=$(abspath $(REPORTS))/timing_$${mode}_$${corner}.rpt > /dev/null \
+	      || { tail -5 $(FLOW_LOGS)/timing_$${mode}_$${corner}.log; exit 1; }; \
+	  done; \
+	  python3 flow/timing_excerpt.py $(REPORTS)/timing_$${mode}_slow.rpt $(REPORTS)/timing_$${mode}_fast.rpt \
+	    --signoff $(SIGNOFF_RUN)/report.json --title "$(TITLE)" > $(TIMING_EXCERPT).$${mode}.txt.new || exit 1; \
+	  mv $(TIMING_EXCERPT).$${mode}.txt.new $(TIMING_EXCERPT).$${mode}.txt; \
+	done
+	ls -l $(TIMING_EXCERPT).*.txt
 
 # floorplan and scan targets
 CHECK_ODB ?= $(lastword $(sort $(wildcard $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb $(RESULTS)/5_route.odb)))
@@ -232,6 +280,7 @@ early: $(RESULTS)/3_place.odb
 # the project's own simulations and the equivalence check
 include tools/checks.mk
 include tools/equiv.mk
+include formal/formal.mk
 
 # share of SLVT cells in the final layout
 SLVT_DEF ?= $(RESULTS)/6_final.def
@@ -249,7 +298,7 @@ model-check:
 	rm -rf $(BUILD_DIR)/cases
 	mkdir -p $(BUILD_DIR)/cases
 	python3 model/gen_cases.py --out $(BUILD_DIR)/cases > /dev/null
-	diff -r -q -x 'clock_report_*.txt' tests/cases $(BUILD_DIR)/cases
+	diff -r -q -x 'clock_report_*.txt' -x '*.patch' tests/cases $(BUILD_DIR)/cases
 
 # the sign-off command's checks of the sources
 SIGNOFF_THREADS ?= 4
@@ -260,7 +309,7 @@ function-check:
 
 # continuous integration: make stops at the first step that fails, so the count is printed only
 # when every step has run and passed
-CI_STEPS = model-check function-check sim-checks ci-flow scan-shift early equiv
+CI_STEPS = model-check function-check sim-checks prove-reset-crossing ci-flow scan-shift early equiv
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) steps ran and passed: $(CI_STEPS)"
@@ -272,7 +321,7 @@ ci: $(CI_STEPS)
 SIGNOFF_OUT = build/signoff/$(DESIGN)
 RELEASE ?= 0
 SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release)
-SIGNOFF_STEPS = check-targets clock-report slvt-share sim-checks scan-shift
+SIGNOFF_STEPS = check-targets clock-report slvt-share sim-checks scan-shift pool-idle-netlist
 
 signoff: $(RESULTS)/6_final.gds
 	status=0; \
