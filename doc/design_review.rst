@@ -7,18 +7,15 @@ cases through it and recomputing its budgets. Findings R1 to R12 come from
 that review, and S1 to S4 from a second reading of its clocks and resets.
 Every fix is part of the Atsugi-VRX design specification.
 
-Every testbench run named in the last column passes, and so do all twelve
-runs in the bench check of the sign-off command (20 of 20 items). The
-four-state reset simulation (``make xcheck``) passes. The mode-switch
-simulation (``make mode-switch``), the ``mode_switch`` run with a monitor at
-the core clock mux output, passes with a shortest pulse of 339 ps among
-42,271 judged. The scan shift simulation (``make scan-shift``) passes through
-all 16 chains of the routed netlist of runs 26 and 28. In run 28 the routed
-and extracted design meets setup and hold in full, lite and shift at both
-corners in the flow's change stage, the core clock meets its insertion delay
-and skew (368.6 ps and 37.0 ps at the slow corner) and the SLVT share is
-13.07%. The whole sign-off command's result on run 28 is in the README; the
-design is not signed off until it passes.
+Each finding is covered by the testbench runs, simulations or layout runs
+named in the last column. All twelve testbench runs pass in the bench check
+of the sign-off command. The four-state reset simulation (``make xcheck``)
+and the mode-switch simulation (``make mode-switch``, the ``mode_switch`` run
+with a monitor at the core clock mux output) pass on the RTL, and the scan
+shift simulation (``make scan-shift``) passes through all 16 chains of the
+routed netlist. The layout figures in the last column are from run 30, one
+``make signoff`` from a clean checkout, which rebuilt the layout of run 29
+bit for bit and gave SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
@@ -79,9 +76,9 @@ design is not signed off until it passes.
      - The ``AO222`` output stage has a ``scan_clk`` term under
        ``test_mode``, the select flops are outside the chains, and both core
        sources are defined in all modes.
-     - scan shift simulation through all 16 chains with random patterns,
-       both core sources stopped and the core reset held during shift
-       (runs 26 and 28)
+     - scan shift simulation through all 16 chains of the routed netlist
+       with random patterns, both core sources stopped and the core reset
+       held during shift (run 30)
    * - R7
      - A reset of one domain left the FIFO pointers inconsistent. After a
        core reset alone the mac side saw 100 words in a 64-word FIFO, and
@@ -107,7 +104,7 @@ design is not signed off until it passes.
        on M7, an insertion budget by stage and a trial tree at the first
        floorplan.
      - clock report in full and lite at both corners, judged against 380
-       and 60 ps: run 28 reads 368.6 ps of insertion and 37.0 ps of skew at
+       and 60 ps: run 30 reads 370.6 ps of insertion and 32.9 ps of skew at
        the slow corner, after clock gate copies and smaller leaves (run 25
        read 391.0 ps)
    * - R10
@@ -127,16 +124,17 @@ design is not signed off until it passes.
      - The cycle budget is derived with LVT flops and reduced between
        distant branches, and SLVT cells are kept for the context loop and
        the clock trees.
-     - routed timing of run 28, met in every mode at both corners, and the
-       SLVT share, 13.07% against 28%
+     - the sign-off command's slack check of run 30, met in every mode at
+       every corner, and the SLVT share, 15.61% against 28%
    * - R12
      - Reset synchronizers at the west end stretched the fab tree to 427 ps
        in RVT and the core reset path across the strip to 665 ps of 678 ps.
      - moderate
      - Each synchronizer sits at the root of its clock, and each unit registers
        the reset once.
-     - routed timing of run 28, met in every mode, and its clock report:
-       fab clock insertion 292.3 ps at the slow corner (see R9)
+     - the sign-off command's slack check of run 30, met in every mode, and
+       its clock report: fab clock insertion 292.3 ps at the slow corner
+       (see R9)
    * - S1
      - A core reset clears both mux enables and stops ``core_clk``. A core
        synchronizer of plain flops then never sees an edge while reset is
@@ -174,7 +172,6 @@ design is not signed off until it passes.
      - No case analysis on the enables in full and lite, the source
        selected through the generated clock with the other source stopped,
        and explicit half-period checks at both ``AO222`` enable pins.
-     - The checks at both enable pins are in the constraints of every mode
-       and are met in the routed design of run 15. Its final report, in
-       full, gives 169.5 ps of setup slack and 55.0 ps of hold slack on the
-       PLL side and 409.2 ps and 60.1 ps on the SerDes side.
+     - The checks at both enable pins are in the constraints of every mode,
+       and the sign-off command's slack check of run 30 meets them in every
+       mode at every corner. The per-mode timing reports list them.

@@ -2,14 +2,240 @@
 Atsugi-VRX integration notes
 ============================
 
-Atsugi-VRX is a hardened ST 2110-20 receiver block for the multiviewer chip.
-It sits in a 5:1 strip between the MAC subsystem, which feeds both ingest
-ports on its north edge, and the compositor, which takes its AXI4 writes on
-its south edge. APB, resets and scan enter on the west edge. These notes
-cover what the chip must provide and how software brings the block up. The
-ports, registers and reset behaviour are specified in the Atsugi-VRX
-interface specification, and the floorplan and power grid in the Atsugi-VRX
-design specification.
+Atsugi-VRX is a hardened ST 2110-20 receiver block (``vrx_top``) for the
+multiviewer chip. It is a 5:1 strip of 575.1 x 115.02 um between the MAC
+subsystem, which feeds both ingest ports on its north edge, and the
+compositor, which takes its AXI4 writes on its south edge. APB, resets and
+scan enter on the west edge. The ports, registers and reset behaviour are
+specified in the Atsugi-VRX interface specification, and the floorplan and
+power grid in the Atsugi-VRX design specification.
+
+Layout figures in these notes come from run 29, the layout that signed off
+(RTL of commit c9d167e, flow of commit 0701941, built by ``make final``).
+Budgets and limits are the specification's.
+
+Pins
+====
+
+The block has 1,628 signal pins and two supply pins. Each signal pin is one
+rectangle on the die edge, on M5 or M7 on the north and south edges and on
+M4 or M6 on the west edge. The east edge has no pins. Positions count from
+the lower left corner of the die, which is also the origin of the LEF
+abstract, and the LEF places each pin rectangle exactly where the DEF does.
+
+.. list-table:: Pins by edge (run 29)
+   :header-rows: 1
+   :widths: 9 45 7 10 29
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+     - Centres along the edge (um)
+   * - north
+     - ``rx0_*``
+     - 580
+     - M5, M7
+     - x 182.892 to 278.416
+   * - north
+     - ``core_pll_clk``, ``serdes_clk``, ``mac_clk``, ``core_clk_sel``
+     - 4
+     - M5, M7
+     - x 282.636 to 282.768
+   * - north
+     - ``rx1_*``
+     - 580
+     - M5, M7
+     - x 291.564 to 387.088
+   * - south
+     - ``axi_*``
+     - 342
+     - M5, M7
+     - x 237.584 to 337.548
+   * - south
+     - ``fab_clk``
+     - 1
+     - M7
+     - x 285.584
+   * - west
+     - ``apb_*``, ``apb_clk``
+     - 82
+     - M4, M6
+     - y 1.040 to 113.808
+   * - west
+     - ``rst_core_n``, ``rst_mac_n``, ``rst_fab_n``, ``rst_apb_n``
+     - 4
+     - M4, M6
+     - y 5.264 to 107.024
+   * - west
+     - ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in[15:0]``,
+       ``scan_out[15:0]``
+     - 35
+     - M4, M6
+     - y 0.780 to 114.156
+
+.. list-table:: Pin layers (run 29)
+   :header-rows: 1
+   :widths: 12 10 10 30 38
+
+   * - Edge
+     - Layer
+     - Pins
+     - Rectangle, x by y (um)
+     - Least spacing of centres on the layer (um)
+   * - north
+     - M5
+     - 713
+     - 0.024 x 0.084
+     - 0.096
+   * - north
+     - M7
+     - 451
+     - 0.032 x 0.069
+     - 0.128
+   * - south
+     - M5
+     - 196
+     - 0.024 x 0.084
+     - 0.096
+   * - south
+     - M7
+     - 147
+     - 0.032 x 0.069
+     - 0.128
+   * - west
+     - M4
+     - 72
+     - 0.084 x 0.024
+     - 0.096
+   * - west
+     - M6
+     - 49
+     - 0.069 x 0.032
+     - 0.128
+
+Pins on one layer are at least two routing tracks apart. The two layers of
+an edge interleave, so neighbouring pins on different layers can be as
+little as 0.004 um apart along the edge. The bits of a bus are not in bit
+order, because each pin was placed near the registers that use it. The
+Atsugi-VRX pin list gives the layer and centre of every pin. It is generated
+by ``flow/pin_table.py`` from the DEF of the layout::
+
+   python3 flow/pin_table.py build/vrx/flow/results/asap7/vrx/base/6_final.def \
+     --run 29 --title "Atsugi-VRX pin list" -o doc/pins.rst
+
+The supply pins ``VDD`` and ``VSS`` are 53 straps each on M9, 1.6 um wide at
+a pitch of 10.8 um, from y 1.071 to 113.949 um. The first ``VSS`` strap
+starts at x 2.28 um and the first ``VDD`` strap at x 4.88 um. Signals use
+M1 to M7, and M8 and M9 carry only the power grid of the block. The LEF
+abstract obstructs M1 to M9 over the block, so the chip routes no signal
+across it.
+
+Port timing
+===========
+
+Every input ends at registers of the block, and ``axi_awready`` and
+``axi_wready`` also reach the read enable of the tile FIFO macros, whose
+timing views are typical only. Every output comes from a register, except
+``axi_awsize`` and ``axi_awburst``, which are constant, and
+``axi_awvalid``, ``axi_wvalid`` and ``axi_bready``, which pass one AND gate
+with the reset stage of their unit.
+
+The budgets are external delays at the ports, counted from the mean clock
+arrival at the port registers of the block, with a minimum of 0 on both
+sides. The constraints drive every input from a ``BUFx2_ASAP7_75t_R`` and
+load every port with 5 fF.
+
+.. list-table:: Port budgets by mode
+   :header-rows: 1
+   :widths: 22 12 22 22 22
+
+   * - Ports
+     - Clock
+     - full
+     - lite
+     - shift
+   * - ``rx0_*``, ``rx1_*``
+     - ``mac_clk``
+     - 1.24 ns in and out
+     - 1.24 ns in and out
+     - 5.0 ns in and out, on ``scan_clk``
+   * - ``axi_*``
+     - ``fab_clk``
+     - 0.4 ns in and out
+     - 0.4 ns in and out
+     - 5.0 ns in and out, on ``scan_clk``
+   * - ``apb_p*``
+     - ``apb_clk``
+     - 5.5 ns in and out
+     - 5.5 ns in and out
+     - 5.0 ns in and out, on ``scan_clk``
+   * - ``scan_in*``, ``scan_out*``
+     - none
+     - at most 0.678 ns to the first flop of the chain or from its last
+     - at most 0.678 ns to the first flop of the chain or from its last
+     - 5.0 ns in and out, on ``scan_clk``
+   * - ``rst_*``, ``core_clk_sel``
+     - none
+     - at most 0.678 ns to the first synchronizer stage
+     - at most 0.678 ns to the first synchronizer stage
+     - at most 0.678 ns to the first synchronizer stage
+   * - ``test_mode``, ``scan_en``
+     - none
+     - held at 0
+     - held at 0
+     - held at 1
+
+The budgets of full and lite are the specification's. In shift, the
+sign-off configuration times every data and scan port against ``scan_clk``
+with 5.0 ns each way, half the ``scan_clk`` period, for the tester. Ports
+without a clock have no hold check.
+
+The mode constraints in ``constraints/`` take their port budgets from the
+clock arrival at the port registers through the sign-off command's SDC
+helper, which they source from its installed folder. The hand-off
+constraints need no helper: ``make handoff`` writes each mode at each corner
+as one flat file whose port delays are numbers, resolved against the
+arrival at the reference register of each port in that corner. The mean
+arrivals of run 29 are given below for reference.
+
+.. list-table:: Mean clock arrival at the port registers (run 29)
+   :header-rows: 1
+   :widths: 16 16 14 14 14 26
+
+   * - Clock
+     - Port registers
+     - SS (ns)
+     - TT (ns)
+     - FF (ns)
+     - Largest distance from the mean, any corner (ps)
+   * - ``mac_clk``
+     - 1,050
+     - 0.337
+     - 0.258
+     - 0.216
+     - 13.1
+   * - ``fab_clk``
+     - 656
+     - 0.271
+     - 0.205
+     - 0.170
+     - 1.6
+   * - ``apb_clk``
+     - 82
+     - 0.530
+     - 0.410
+     - 0.345
+     - 4.1
+   * - ``scan_clk`` (shift)
+     - 400
+     - 0.524
+     - 0.404
+     - 0.341
+     - 26.4
+
+The arrivals of ``mac_clk``, ``fab_clk`` and ``apb_clk`` are the same in
+full and lite.
 
 Clocks
 ======
@@ -48,10 +274,98 @@ held off.
 
 The core clock source is chosen by ``core_clk_sel`` (0 for the PLL, 1 for
 the SerDes clock). The chip drives it from a control bit that changes only
-in the mode switch described below, and a glitch-free mux inside the block
-makes the switch. The clock that ``core_clk_sel`` selects must run when
+in the switch described below, and a glitch-free mux inside the block makes
+the switch. The clock that ``core_clk_sel`` selects must run when
 ``rst_core_n`` is released, since the core clock is stopped during the core
 reset and restarts on that source.
+
+Core clock switch
+-----------------
+
+The core clock is switched without a reset and without losing frames, in
+the steps below. From full to lite the new value of ``core_clk_sel`` is 1,
+and from lite to full it is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 46 48
+
+   * - Step
+     - Action
+     - Wait for
+   * - 1
+     - For lite to full only, start the PLL.
+     - PLL lock, because the mux switches on the edges of the new source.
+   * - 2
+     - Pause ingest by writing ``CTRL`` to 0.
+     - ``STATUS.idle`` reads 1. Each port takes the rest of its frame in
+       progress, and the MAC holds later frames while ``rx_tready`` is low.
+   * - 3
+     - Drive ``core_clk_sel`` to its new value.
+     - ``STATUS.core_clk_sel`` reads the new value.
+   * - 4
+     - For full to lite only, the PLL may stop.
+     -
+   * - 5
+     - Resume ingest by writing ``CTRL`` (1 in lite, 3 in full).
+     -
+
+Each side of the mux has two select flops. The first samples, on the rising
+edge of its own source, whether ``core_clk_sel`` selects that side and the
+enable of the other side is off. The second passes that value on the next
+falling edge and is the enable of the side. The half period between the two
+is the resolution time of the synchronizer (339 ps on the PLL side, 620.6 ps
+on the SerDes side), and the enable changes while its source is low, so no
+pulse is cut. The old side turns off first, and the new side turns on only
+once it sees the old enable off. ``STATUS.core_clk_sel`` is ``core_clk_sel``
+through a two-flop synchronizer on the core clock. The intervals below
+follow from the RTL of commit c9d167e and leave out cell delays.
+
+.. list-table:: Switch timing, counted from the change of ``core_clk_sel``
+   :header-rows: 1
+   :widths: 34 26 20 20
+
+   * - Event
+     - Cycles
+     - full to lite (ns)
+     - lite to full (ns)
+   * - enable of the old source falls, at the end of its last pulse
+     - 0.5 to 1.5 of the old source
+     - 0.339 to 1.017
+     - 0.621 to 1.862
+   * - core clock held low, from the end of the last pulse of the old
+       source
+     - 1 to 2 of the new source
+     - 1.241 to 2.482
+     - 0.678 to 1.356
+   * - first rising edge from the new source
+     - the sum of both
+     - 1.580 to 3.499
+     - 1.299 to 3.218
+   * - ``STATUS.core_clk_sel`` changes
+     - 2 core clock edges
+     - at most 4.740
+     - at most 3.896
+
+The core clock has no pulse shorter than half a period of either source.
+The mode-switch simulation on the RTL of run 29 judged 42,271 pulses on the
+mux output, the shortest 339 ps.
+
+A read of ``STATUS`` that starts after ``core_clk_sel`` has changed returns
+the new value, because the read request crosses into the core through a
+synchronizer of its own, no faster than that of the select. A read that
+returns the new value completes after the switch, because its response
+takes at least one ``apb_clk`` period (10 ns) to cross back. Software must
+therefore wait for ``STATUS.core_clk_sel`` to read the new value before it
+stops the PLL, resumes ingest or changes ``core_clk_sel`` again. After
+``rst_core_n`` rises, ``core_clk_sel`` must also hold until a read of
+``STATUS`` returns it.
+
+Two faults follow from a missed wait. A PLL stopped before its enable has
+fallen leaves the core clock stopped on the PLL side until the PLL runs
+again or ``rst_core_n`` is asserted. A second change of ``core_clk_sel``
+before the first has completed can enable both sides at once and cut short
+pulses into the core clock.
 
 Resets
 ======
@@ -59,9 +373,49 @@ Resets
 The four resets ``rst_core_n``, ``rst_mac_n``, ``rst_fab_n`` and
 ``rst_apb_n`` are active low and asynchronous, and each is synchronized
 inside the block. They may be asserted and released in any order, alone or
-together, but each must meet its minimum length with its clock running. The
-interface specification gives the lengths and what a reset of one domain
-alone does. At power-up all four are asserted together.
+together, but each must meet its minimum length with its clock running. At
+power-up all four are asserted together. Each reset is synchronized at the
+root of its clock and then registered once in each unit, and every register
+resets synchronously from that stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 16 44
+
+   * - Reset
+     - Synchronizer
+     - Minimum length
+     - What it clears alone
+   * - ``rst_core_n``
+     - four flops with asynchronous clear on the core clock, released on
+       its fourth edge after the pin rises. The pin also clears the four
+       select flops of the core clock mux, which stops the core clock.
+     - 10 ns
+     - all core state: registers, counters, the flow table and contexts
+       (cleared again by hardware), the pool, and the core side of every
+       crossing. Frames in flight are dropped uncounted.
+   * - ``rst_mac_n``
+     - two flops on ``mac_clk``
+     - 4 ``mac_clk`` cycles (12.4 ns)
+     - the mac side of both ingest FIFOs. Beats still in the FIFOs are
+       dropped, and a frame that a parser has begun is judged on the bytes
+       it received.
+   * - ``rst_fab_n``
+     - two flops on ``fab_clk``
+     - 4 ``fab_clk`` cycles (4 ns)
+     - the AXI4 master and the fab side of the tile FIFO. Bursts in progress
+       are abandoned, and the rest of the row being sent is lost.
+   * - ``rst_apb_n``
+     - two flops on ``apb_clk``
+     - 4 ``apb_clk`` cycles (40 ns)
+     - the APB slave. An access in progress is abandoned, the registers keep
+       their values, and a command already taken completes.
+
+The lengths are the specification's and are derived in the Atsugi-VRX design
+specification, section Minimum reset lengths. The core reset needs no clock
+to assert, and its stretched copy reaches the partner domains. The exact
+effect of each reset at the ports is specified in the Atsugi-VRX interface
+specification, section Resets and modes.
 
 A reset of the fab domain alone abandons AXI4 bursts in progress, and the
 write port of the compositor should be reset with it. The MAC should be reset
@@ -96,105 +450,177 @@ A flow is removed by writing its bucket with 0, and a tile is moved during
 traffic by a new geometry command, which also restarts the sequence, position
 and counters of the flow.
 
-Mode switch
-===========
+Power
+=====
 
-The core clock is switched without a reset and without losing frames. From
-full to lite:
+The sign-off run of run 29 measured power on the sustained workload of the
+testbench (both ports at line rate in full, 28.5 us), at the typical
+corner with the extracted parasitics. The activity comes from a simulation
+without cell delays, so glitch power is left out. The SRAM macros have
+typical-only views, and the sign-off run adds the specification's estimate
+of 3 mW for each ``256x128`` and 1.5 mW for each other macro to the power of
+their views, so every figure that includes the macros is an estimate.
 
-1. Write ``CTRL`` to 0 and poll ``STATUS`` until ``idle`` is 1. The MAC
-   holds frames while ``rx_tready`` is low.
-2. Drive ``core_clk_sel`` to 1.
-3. Poll ``STATUS`` until ``core_clk_sel`` reads 1. The core then runs on
-   the SerDes clock, and the PLL may stop.
-4. Write ``CTRL`` to 1.
-
-From lite to full, start the PLL and wait for lock first, because the mux
-switches on the edges of the new source. Then pause ingest as above, drive
-``core_clk_sel`` to 0, poll until it reads 0 and write ``CTRL`` to 3.
-
-Port timing
-===========
-
-The constraints of the block allow the chip the following external delays
-at its ports, counted from the mean clock arrival at the registers of the
-block. Each input is taken into a register near its pin, and each output
-leaves a register.
-
-.. list-table::
+.. list-table:: Power at the workload, full, TT (run 29)
    :header-rows: 1
-   :widths: 30 16 54
+   :widths: 46 12 14 14 14
 
-   * - Interface
-     - Clock
-     - External delay, in and out
-   * - MAC ingest (``rx0_*``, ``rx1_*``)
-     - ``mac_clk``
-     - 1.24 ns
-   * - frame store (``axi_*``)
-     - ``fab_clk``
-     - 0.4 ns
-   * - registers (``apb_*``)
-     - ``apb_clk``
-     - 5.5 ns
+   * - Part
+     - Instances
+     - Views (mW)
+     - Added estimate (mW)
+     - Total (mW)
+   * - clock tree (standard cells)
+     -
+     - 6.7
+     -
+     - 6.7
+   * - registers (standard cells)
+     -
+     - 6.6
+     -
+     - 6.6
+   * - logic (standard cells)
+     -
+     - 1.8
+     -
+     - 1.8
+   * - ``fakeregfile_64x64`` (ingest, tile FIFO, allocator), estimate
+     - 25
+     - 139.3
+     - 37.5
+     - 176.8
+   * - ``fakeram_256x128`` (pool), estimate
+     - 16
+     - 65.4
+     - 48.0
+     - 113.4
+   * - ``fakeregfile_128x64`` (contexts), estimate
+     - 4
+     - 5.9
+     - 6.0
+     - 11.9
+   * - ``fakeram_256x64`` (flow table), estimate
+     - 1
+     - 0.9
+     - 1.5
+     - 2.4
+   * - block, estimate
+     -
+     - 226.6
+     - 93.0
+     - 319.6
+
+Leakage is 6.2 mW of the total, of which 0.3 mW is in the standard cells.
+Only full was measured, and lite has no power figure.
+
+The static IR drop of run 29 is 1.52% (10.7 mV) on ``VDD`` and 1.60%
+(11.2 mV) on ``VSS`` against the limit of 2% a rail, with ideal supplies at
+the 53 M9 pins of each net. It rests on the power above, so it is an
+estimate too. The limit of the block applies from its M9 pins inward, and
+the drop of the chip grid to those pins adds to it. The chip budgets its
+share separately.
+
+Scan
+====
+
+The block has 16 scan chains, stitched by location after placement, so that
+no chain crosses between clock trees. Chain *i* runs from ``scan_in[i]`` to
+``scan_out[i]``. Shift runs at 100 MHz on ``scan_clk`` with ``test_mode``
+and ``scan_en`` at 1. ``test_mode`` sends ``scan_clk`` through the core
+clock mux and the test muxes of ``mac_clk``, ``fab_clk`` and ``apb_clk`` to
+every scan flop and opens every clock gate. ``scan_en`` selects the scan
+input of every scan flop.
+
+.. list-table:: Scan chains (run 29)
+   :header-rows: 1
+   :widths: 16 16 20 48
+
+   * - Chains
+     - Domain
+     - Flops per chain
+     - ``scan_out`` after the chain's length in cycles
+   * - 0 to 12
+     - core
+     - 1,447
+     - the inverse of ``scan_in``
+   * - 13
+     - mac
+     - 1,138
+     - ``scan_in``
+   * - 14
+     - fab
+     - 682
+     - ``scan_in``
+   * - 15
+     - apb
+     - 99
+     - the inverse of ``scan_in``
+
+The chains hold 20,730 flops. The lengths and polarities were traced by
+``tb/scan_chains.py`` in the routed netlist of run 29, and the scan shift
+simulation of run 29 shifted every chain without a mismatch. Eight flops are
+not scan flops: the four select flops of the core clock mux and the four
+flops of the core reset synchronizer. All eight have an asynchronous clear,
+and they stay outside the chains.
+
+Of the test modes, only shift has constraints of its own and is timed at
+sign-off. Capture timing is not part of the hand-off. In functional use each
+``scan_out`` pin follows the last flop of its chain and is not constant.
+After scan, all domains must be reset before functional use.
 
 Hand-off views
 ==============
 
 ``make handoff`` builds these views from the final database into
-``build/vrx/handoff``. The Liberty model of each corner is written in a
-session of its own, from the full mode's constraints with the ports' driving
-cells taken off, so that the chip's own drivers count. The README of the
-repository states whether that layout is signed off. The mode constraints
-take their port budgets from the mean clock arrival at the registers through
-the sign-off command's SDC helper (``sdc.tcl``, which they source from its
-installed folder), so chip-level timing needs that helper or the budgets
-written out.
+``build/vrx/handoff``. The views handed over come from the layout of run 29
+(RTL of commit c9d167e, flow of commit 0701941), which passed sign-off.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 12 26 62
 
    * - View
+     - Files
      - Use
    * - GDS
-     - layout of the block, merged into the chip layout for DRC and LVS
+     - ``vrx_top.gds``
+     - layout of the block, merged into the chip layout for DRC and LVS.
+       The 46 SRAM macros are cells without shapes, because the kit has only
+       abstracts of them.
    * - LEF
+     - ``vrx_top.lef``
      - outline, pins and obstructions, for the chip floorplan and routing
    * - Liberty
-     - timing model of the block at the slow and fast corners, for
-       chip-level timing
+     - ``vrx_top.slow.lib``, ``vrx_top.fast.lib``
+     - timing model of the block at the slow (SS) and fast (FF) corners,
+       for chip-level timing
    * - netlist
-     - gate-level Verilog of the routed block, for chip simulation,
-       equivalence checks and LVS
+     - ``vrx_top.v``
+     - gate-level Verilog of the routed block with its scan chains, for
+       chip simulation, equivalence checks and timing. Fillers, decaps and
+       tap cells, which have no signal pins, are left out.
    * - SPEF
+     - ``vrx_top.slow.spef``, ``vrx_top.fast.spef``
      - parasitics of the routed block, for flat timing of the chip
    * - SDC
-     - constraints of the block for full, lite and shift, for chip-level
-       timing in each mode and to check the port budgets
+     - ``vrx_full.slow.sdc``, ``vrx_full.fast.sdc``, and the same for
+       ``lite`` and ``shift``
+     - constraints of the block for each mode at each corner, flat, with
+       the port budgets written as numbers, for chip-level timing and to
+       check the port budgets
 
-Scan
-====
+The Liberty model of each corner is written in a session of its own, from
+the full mode's constraints with the ports' driving cells taken off, so that
+the chip's own drivers count. Both SPEF files are extracted with the kit's
+one set of RC rules.
 
-The block has 16 scan chains, stitched by location: chains 0 to 12 in the
-core domain, chain 13 in the mac domain, chain 14 in the fab domain and
-chain 15 in the apb domain. Chain *i* runs from ``scan_in[i]`` to
-``scan_out[i]``. Shift runs at 100 MHz on ``scan_clk`` with ``test_mode``
-and ``scan_en`` at 1. Test muxes bring ``scan_clk`` to all domains, and
-all clock gates are open in shift. The eight asynchronously cleared flops of
-the core clock mux and core reset synchronizer are outside the chains.
-
-Of the test modes, only shift has constraints of its own and is timed at
-sign-off. Capture timing is not part of the hand-off.
-After scan, all domains must be reset before functional use.
-
-Power
-=====
-
-The supply pins are ``VDD`` and ``VSS`` straps on M9. M8 and M9 carry only
-the power grid of the block, and signals stay on M1 to M7. The chip routes
-no signal over the block. The static IR drop limit of the block applies from
-its M9 pins inward, and the drop of the chip grid to those pins adds to it.
-The chip budgets its share separately. The SRAM powers used for this IR
-analysis are estimates, and the cell power comes from a sustained workload
-at line rate.
+Each flat SDC is written by the timer from the mode's own constraints and
+read back by ``make handoff`` in a new timer session that has only the
+hand-off netlist, the kit's and the macros' Liberty and the SPEF of its
+corner. The target fails unless every clock, the worst setup and hold slack
+of every path group (to 0.01 ps) and the timer's constraint checks equal
+those of the mode's own constraints. The output delays are set so that each
+port keeps the required time of the mode's own constraints, because the
+timer credits an output with the clock path that it shares with the
+reference register.

@@ -35,7 +35,8 @@ Ports
      - in
      - 1
      - async
-     - core clock source, 0 PLL (full), 1 SerDes (lite)
+     - core clock source, 0 PLL (full), 1 SerDes (lite), changed only as
+       Modes states
    * - ``mac_clk``
      - in
      - 1
@@ -60,7 +61,7 @@ Ports
      - in
      - 1
      - async
-     - resets of the four domains, active low
+     - resets of the four domains, active low, as Resets and modes states
    * - ``rx0_tdata``
      - in
      - 512
@@ -85,7 +86,8 @@ Ports
      - in, out
      - 1
      - mac
-     - beat handshake
+     - beat handshake, ``rx0_tready`` from a register and independent of
+       ``rx0_tvalid``
    * - ``rx1_*``
      -
      -
@@ -115,12 +117,14 @@ Ports
      - out, in
      - 1
      - fab
-     - address handshake
+     - address handshake, ``axi_awvalid`` held until ``axi_awready`` except
+       in a fab reset
    * - ``axi_wdata``
      - out
      - 256
      - fab
-     - beat data, the byte at address offset *j* of the beat on ``[8j+7:8j]``
+     - beat data, the byte at address offset *j* of the beat on
+       ``[8j+7:8j]``, and 0 in every byte whose strobe is 0
    * - ``axi_wstrb``
      - out
      - 32
@@ -135,7 +139,8 @@ Ports
      - out, in
      - 1
      - fab
-     - data handshake
+     - data handshake, ``axi_wvalid`` held until ``axi_wready`` except in a
+       fab reset
    * - ``axi_bresp``
      - in
      - 2
@@ -166,17 +171,26 @@ Ports
      - out
      - 1
      - apb
-     - access end and error
-   * - ``test_mode``, ``scan_en``
+     - access end and error, high for one cycle, with ``apb_prdata`` valid
+       in that cycle
+   * - ``test_mode``
      - in
      - 1
      -
-     - test controls, both 0 in functional use
+     - 1 sends ``scan_clk`` to every domain and opens every clock gate, 0
+       in functional use
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - 1 selects the scan input of every scan flop, 0 in functional use
    * - ``scan_in``, ``scan_out``
      - in, out
      - 16
      - scan
-     - scan chains, chain *i* on bit *i*
+     - scan chains, chain *i* on bit *i*. The RTL drives ``scan_out`` 0,
+       and in the netlist each bit follows the last flop of its chain in
+       every mode.
 
 The APB port has no ``PSTRB`` or ``PPROT``, and each write writes the whole
 register. The AXI4 master has no ID ports and issues all transactions with one
@@ -473,12 +487,63 @@ Order and responses
 
 Within one port, rows are written in frame order and in SRD order within a
 frame. The tile writer takes jobs of the two ports in turn, and the order of
-writes between ports is not defined. Bursts are issued in order, and the
-AW handshake of a burst completes no later than the handshake of its first
-W beat. The master does not wait for write responses. A response with
-``bresp`` other than 0 increments ``AXI_ERRORS``, and nothing is retried.
-``ROWS_WRITTEN`` counts each row that writes at least one byte, when its
-last beat is passed to the fab domain.
+writes between ports is not defined. Bursts are issued in order, and their
+W beats follow in the same order. The first W beat of a burst is offered no
+earlier than the cycle after the AW handshake of that burst. The AW of the
+next burst may go out while W beats of the current burst are still to come,
+but at most one burst has its AW issued and none of its W beats. The master
+has no read channels and does not wait for write responses. A response
+with ``bresp`` other than 0 increments ``AXI_ERRORS``, and nothing is
+retried. ``ROWS_WRITTEN`` counts each row that writes at least one byte,
+when its last beat is passed to the fab domain.
+
+Latency
+-------
+
+The latency of a frame runs from the ``mac_clk`` edge at which its last beat
+is taken at ``rx0`` or ``rx1`` to the ``fab_clk`` edge of the W handshake
+that carries the last byte that the frame writes, which is the last byte of
+its last written row. At the loads in the table, with every clock at its
+nominal frequency and ``axi_awready`` and ``axi_wready`` held at 1, every
+accepted frame that writes at least one byte must meet the bound of its mode.
+At line rate a frame of *L* bytes takes ``(L + 20) * 8 / 100`` ns of its port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 58 12 20
+
+   * - Mode
+     - Load
+     - Bound
+     - Worst measured
+   * - full
+     - Both ports at line rate. Each port sends 88 frames: 72 ST 2110-20
+       frames of six flows with one to three rows and 5 to 400 bytes of
+       payload, 16 of them the smallest frame with one row of 5 bytes, and
+       16 frames of 64 bytes that are dropped.
+     - 70 ns
+     - 53.5 ns (rx0), 51.7 ns (rx1)
+   * - lite
+     - Port 0 at line rate and port 1 disabled. Port 0 sends 24 frames: 22
+       ST 2110-20 frames of four flows with one to three rows and 5 to 300
+       bytes of payload, 4 of them the smallest frame, and 2 frames of 64
+       bytes that are dropped.
+     - 95 ns
+     - 73.0 ns (rx0)
+
+The worst figures were measured by the testbench's ``workload`` and ``lite``
+runs on the frozen RTL, which carry exactly these loads. The bounds leave
+about 30% over them, 16.5 ns in full and 22.0 ns in lite.
+
+Under back-pressure from the frame store the latency grows with the stall,
+and the block does not bound it. With ``axi_awready`` low in about 55% of
+cycles and ``axi_wready`` in about 23% (``axi_stress`` run), the worst was
+1,578.8 ns on rx0 and 507.0 ns on rx1, and with both held low for about 3 us
+(``pool_exhaust`` run) it was 3,307.0 ns. Above line rate the bound does not
+apply either. Frames sent back to back on both ports bring header records
+faster than the header path takes them, ``rx0_tready`` and ``rx1_tready``
+then hold the ports back, and the latency rose to 280.2 ns in the saturating
+burst of the ``workload`` run.
 
 Registers
 =========
@@ -486,7 +551,9 @@ Registers
 Registers are 32 bits wide at byte addresses on ``apb_paddr``. All
 registers live in the core domain, apart from the APB slave itself, and each
 access crosses into the core and back and takes several ``apb_clk`` cycles.
-``PSLVERR`` is 0 except as stated in Resets and modes.
+The slave takes an access in its first cycle with ``PSEL`` and ``PENABLE``
+high and holds ``PREADY`` low until the access ends. ``PSLVERR`` is 0
+except as stated in Resets and modes.
 
 .. list-table::
    :header-rows: 1
@@ -516,11 +583,11 @@ access crosses into the core and back and takes several ``apb_clk`` cycles.
    * - 0x014
      - ``TABLE_LO``
      - RW
-     - bucket entry ``[31:0]``
+     - bucket entry ``[31:0]``, also loaded by a table read
    * - 0x018
      - ``TABLE_HI``
      - RW
-     - bucket entry ``[63:32]``
+     - bucket entry ``[63:32]``, also loaded by a table read
    * - 0x01C
      - ``TABLE_CMD``
      - WO
@@ -590,20 +657,52 @@ access crosses into the core and back and takes several ``apb_clk`` cycles.
      - core cycles in which a writer waited for a free page, counted once
        for each waiting writer
 
-All registers reset to 0 on a core reset, except ``ID`` and ``STATUS``.
-Counters are 32 bits and wrap. ``STATUS.idle`` is 1 when both ingest FIFOs,
-both parsers, the pool and the tile writer are empty and no job is in flight.
-An address with bits ``[1:0]`` other than 0 counts as not listed. A read of an
-address not listed, of an undefined bit or of a write-only register returns 0.
-A write to an address not listed or to a read-only register is ignored.
-``TABLE_CMD`` with both bits set writes the bucket and does not read it, and
-``FLOW_CMD`` with op 0 or 3 does nothing.
+All registers reset to 0 on a core reset, except ``ID`` and ``STATUS``, and
+a reset of the APB domain alone changes no register. Counters are 32 bits,
+wrap, and are not cleared by a read. An address with bits ``[1:0]`` other
+than 0 counts as not listed. A read of an address not listed, of an undefined
+bit or of a write-only register returns 0. A write to an address not listed
+or to a read-only register is ignored, and so are the undefined bits of a
+write. ``TABLE_CMD`` with both bits set writes the bucket and does not read
+it, and ``FLOW_CMD`` with op 0 or 3 does nothing.
+
+.. list-table:: ``STATUS`` fields
+   :header-rows: 1
+   :widths: 8 18 74
+
+   * - Bit
+     - Field
+     - Value
+   * - 0
+     - ``init_done``
+     - 1 once the flow table, the contexts and the free page list have been
+       initialized after a core reset
+   * - 1
+     - ``idle``
+     - 1 when both ingest FIFOs, both parsers, the lane engine, both writers
+       and the tile writer are empty, all 256 pages are free and the AXI4
+       master has taken every entry of the tile FIFO. Beats and addresses
+       that the master has taken may still wait for ``axi_awready`` and
+       ``axi_wready``.
+   * - 2
+     - ``cmd_busy``
+     - 1 from the write of ``FLOW_CMD`` until the command has been applied
+   * - 3
+     - ``table_busy``
+     - 1 from the write of ``TABLE_CMD`` until the bucket has been written or
+       read
+   * - 4
+     - ``core_clk_sel``
+     - the ``core_clk_sel`` pin through a two-flop synchronizer on the core
+       clock
 
 A port enable that is cleared takes effect at the next frame
 boundary. The frame in progress is taken whole, and later frames are held
-off by ``rx_tready`` low, not dropped. ``STATUS.core_clk_sel`` takes a new
-value only on an edge of the newly selected source, so a read that returns
-the new value shows that the core has switched.
+off by ``rx_tready`` low, not dropped. A read of ``STATUS`` that starts after
+``core_clk_sel`` has changed returns the new value, and a read that returns
+it completes after the core clock has switched, because the switch ends
+within 3.5 ns and the response of the read takes at least one ``apb_clk``
+period to cross.
 
 Concurrent requests
 ===================
@@ -621,7 +720,8 @@ Concurrent requests
        moved entry, written to its new bucket before the old one is cleared, is
        found by all lookups.
    * - Two header records in one cycle
-     - The lookup takes the ports in turn.
+     - The lookup takes the ports in turn. When both ports offer a record,
+       the port that was not served last goes first.
    * - Geometry command and a frame of the same flow
      - The command and the read-modify-write of the frame are separate
        operations in one order. The frame uses wholly the old or wholly the
@@ -629,16 +729,31 @@ Concurrent requests
        frames.
    * - Two frames of one flow in consecutive operations
      - The second sees the update of the first.
+   * - Frames of one flow on both ports
+     - The context engine updates the flow once for each frame, in the order
+       in which the lookup takes their header records, and each frame sees
+       the update of the one before. The sequence and position checks judge
+       the frames in that order, whichever port they came from. Their rows
+       reach the frame store in an order between ports that is free.
    * - Context read command and frames
-     - ``CTX0`` to ``CTX7`` hold the four words between two operations.
+     - ``CTX0`` to ``CTX7`` hold the four words between two operations and
+       are loaded together when the command completes. A read of them while
+       a context read is busy returns, register by register, the words of
+       the earlier read or of the new one.
    * - Two writers, or a writer and the tile writer, on one pool bank
      - One access a bank a cycle, granted in turn. The others wait and
        none is lost. The writers do not share a page, and a job reaches the
        tile writer only after the pool has taken all writes of its segment,
        so the tile writer reads the written data.
-   * - Free-list push and pop in one cycle, or pops by both writers
-     - All complete. A pushed page is taken by a later pop in list order,
-       never in the cycle of its push.
+   * - Page allocation by both writers, and pages freed meanwhile
+     - Each writer takes pages from a slot of its own, which the allocator
+       keeps filled from the free list with up to two pages, or with one
+       while fewer than four pages remain in the list. Both slots can be
+       filled in one cycle. When one page is ready and both slots want it,
+       the writers take it in turn. No page goes to both writers. A page
+       that the tile writer frees joins the end of the free list and is
+       handed out after the pages ahead of it, never in the cycle of its
+       return.
    * - Next-pointer writes by both writers in one cycle
      - One waits, and both are written.
    * - A full ingest FIFO
@@ -655,6 +770,12 @@ Concurrent requests
      - The block does not detect the overlap. Within one port the later row
        is issued later, and a frame store that keeps the order of writes of
        one ID keeps its bytes. Between ports the order is free.
+   * - Writes of the block and reads of the frame store by other masters
+     - The block issues no reads and signals no completion of a row, so a
+       read may return old or new bytes of a row in flight. A marker frame
+       toggles the current frame buffer (word 2 bit 33 of its context) when
+       its context is updated, before its own rows are written, and those
+       rows go to the buffer named before the toggle.
    * - ``TABLE_CMD`` or ``FLOW_CMD`` written while its previous command is
        busy
      - The write waits with ``PREADY`` low until the previous command has
@@ -663,14 +784,27 @@ Concurrent requests
      - A table command copies ``TABLE_ADDR``, ``TABLE_LO`` and ``TABLE_HI``
        when it is taken, and ``FLOW_CMD`` copies ``GEOM0`` and ``GEOM1``, so
        they may be rewritten at once. A table read loads ``TABLE_LO`` and
-       ``TABLE_HI`` when it completes, over any value written meanwhile, and
-       a context read loads ``CTX0`` to ``CTX7``. Software reads a result
-       once table_busy or cmd_busy is 0.
+       ``TABLE_HI`` when it completes, over any value written meanwhile. A
+       write to one of them that lands in the same core cycle as the result
+       keeps its own value in that register, and the other takes the
+       result. A context read loads ``CTX0`` to ``CTX7``. Software reads a
+       result once table_busy or cmd_busy is 0.
+   * - A write to a register that only the hardware sets (``ID``,
+       ``STATUS``, ``CTX0`` to ``CTX7``, the counters)
+     - The write completes normally and is ignored.
+   * - An APB access during a core clock switch
+     - The access waits with ``PREADY`` low while the core clock is stopped
+       and then completes normally.
    * - A command before ``STATUS.init_done``
      - It is taken and applied after the initialization.
    * - Two counter events in one cycle, or a read during an increment
-     - All events are counted. A read returns the value before or after the
-       increment.
+     - All events are counted. A read returns one counter as it stands in
+       one core cycle, before or after the increment of that cycle.
+       Counters read one after the other are taken in different cycles, so
+       the sum rule of Verdicts holds only for counters read while
+       ``STATUS.idle`` is 1. ``RX_FRAMES`` and ``FORMAT_DROPS`` count a
+       frame from its first beats, and the other verdict counters once the
+       frame has ended.
    * - A port enable cleared in mid-frame
      - The frame completes and the next is held off.
 
@@ -687,7 +821,10 @@ Each domain has a reset pin, active low and asynchronous. The resets
 may be asserted and released in any order, alone or together. Each must be
 held at least as long as the table gives, with its clock running. The core
 clock is stopped while ``rst_core_n`` is low and restarts on release on the
-source that ``core_clk_sel`` selects, which must then run.
+source that ``core_clk_sel`` selects, which must then run. ``rst_core_n``
+acts at once, even with the core clock stopped. ``rst_mac_n``, ``rst_fab_n``
+and ``rst_apb_n`` act after a two-flop synchronizer on their own clock and
+one registered stage in each unit.
 
 .. list-table::
    :header-rows: 1
@@ -722,8 +859,9 @@ source that ``core_clk_sel`` selects, which must then run.
        may already be counted in ``ROWS_WRITTEN``.
    * - ``rst_apb_n``
      - 4 ``apb_clk`` cycles
-     - An APB access in progress is abandoned. The registers keep their
-       values, and a command already taken completes.
+     - An APB access in progress is abandoned. A write in that access may
+       or may not have taken effect. The registers keep their values, and a
+       command already taken completes.
 
 No port accepts a transfer while the logic behind it is in reset or while its
 crossing is being reset. ``rx_tready`` is low while an ingest crossing holds.
@@ -759,6 +897,12 @@ Modes
 
 ``core_clk_sel`` may change only while both port enables are 0 and
 ``STATUS.idle`` is 1, and the PLL must run before the block switches to it.
-The switch takes no reset and loses no frame. In lite, port 1 is left
-disabled, since the core cannot carry both ports at that clock. The block
-reaches functional use from shift only through a reset of all domains.
+After a change, ``core_clk_sel`` must hold, and both core sources must keep
+running, until ``STATUS.core_clk_sel`` reads the new value. After
+``rst_core_n`` rises, ``core_clk_sel`` must hold until a read of ``STATUS``
+returns it. A change before the previous one has completed can enable both
+core sources at once, and a PLL stopped too early leaves the core clock
+stopped until the PLL runs again or ``rst_core_n`` is asserted. The switch
+takes no reset and loses no frame. In lite, port 1 is left disabled, since
+the core cannot carry both ports at that clock. The block reaches functional
+use from shift only through a reset of all domains.

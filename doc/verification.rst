@@ -184,6 +184,70 @@ window is longer than four core cycles a record by more than two ``fab_clk``
 periods. A lookup that moves a record to its result stage only after the
 previous result has left gives 8.00.
 
+Latency
+-------
+
+The workload, lite, axi_stress and pool_exhaust runs measure each frame's
+latency as the interface specification defines it (Frame store, Latency).
+At each rx port the testbench collects the bytes of the beats taken and, at
+the last beat, applies the error flag and the format and length checks of
+the verdict table. Every frame in these runs that passes them has a flow and
+lies within its tile, so it must write. The testbench keeps the time of its
+last beat and the last pixel group of its last row, repacked into the
+frame-store format. On the last beat of each burst the five bytes that end
+at its last strobed byte are compared with the oldest waiting frame of each
+port, because rows of one port are written in frame order, and a match gives
+that frame's latency.
+
+Frames sent at line rate in workload and lite are held to the bound of their
+mode. A run fails on a frame over the bound, on a frame still waiting at the
+end of the run and on a port where no frame was measured. Frames sent back to
+back (the saturating burst of workload, axi_stress and pool_exhaust) are
+printed without a bound.
+
+.. list-table:: Frame latency on the RTL (sign-off bench)
+   :header-rows: 1
+   :widths: 34 14 12 22 18
+
+   * - Run
+     - Port
+     - Frames
+     - Worst (ns)
+     - Bound (ns)
+   * - workload, line rate
+     - rx0, rx1
+     - 72, 72
+     - 53.5, 51.7
+     - 70
+   * - workload, saturating burst
+     - rx0, rx1
+     - 240, 240
+     - 279.8, 280.2
+     - none
+   * - lite, port 0 at line rate
+     - rx0
+     - 22
+     - 73.0
+     - 95
+   * - axi_stress
+     - rx0, rx1
+     - 160, 160
+     - 1,578.8, 507.0
+     - none
+   * - pool_exhaust
+     - rx0, rx1
+     - 10, 10
+     - 3,295.9, 3,307.0
+     - none
+
+The check was seen to fail on ``tests/cases/latency_slow_writer.patch``,
+which lets the read side of the tile FIFO see the write pointer 32
+``fab_clk`` cycles late. The workload run failed at 85.5 ns (rx0) and
+83.7 ns (rx1), lite failed at 105.0 ns, and the other ten runs passed. The
+patch is a fault of the sign-off configuration, so every whole sign-off run
+plants it again. A frame whose last write never comes was seen to fail only
+on a scratch copy of the testbench with one expected pixel group altered.
+
 Runs
 ====
 
@@ -201,12 +265,14 @@ four domains, except ``reset_min``.
    * - ``workload``
      - both ports at line rate in full with frames of one to three rows, the
        smallest frames and 64-byte frames, then the saturating burst
-     - all checks, ``line_rate_pct`` 100 and ``header_cycles`` at most 4
+     - all checks, ``line_rate_pct`` 100, ``header_cycles`` at most 4,
+       latency within 70 ns at line rate
      - R3, R10
    * - ``lite``
      - SerDes clock, PLL stopped, port 0 at line rate, a frame waiting on the
        disabled port 1
-     - all checks, ``STATUS.core_clk_sel``, no frame taken by port 1
+     - all checks, ``STATUS.core_clk_sel``, no frame taken by port 1,
+       latency within 95 ns
      -
    * - ``errors``
      - error flag on the last beat of a 20-beat frame, frames cut at beat 6,
@@ -304,8 +370,13 @@ wait on each other.
 Two behaviours inside the block change nothing at the ports, and no run shows
 them. An ingest FIFO whose core side reads a word only every second cycle
 still reads 737 M words/s in full and 403 M words/s in lite, more than the
-322 M beats/s that one beat each ``mac_clk`` cycle brings, so only the
-latency grows, and the specification does not bound it. A pool macro that
+322 M beats/s that one beat each ``mac_clk`` cycle brings. The parser takes
+payload beats no faster than that either, because three lanes move 24 bytes
+a core cycle and the header path takes one record every four cycles. Only
+beats that the parser discards (format drops, Ethernet padding) go at one a
+cycle, and they queue only behind a stall, after which the pool and the tile
+writer set the pace. The writes then leave the block in the same cycles, and
+only the timing of ``rx0_tready`` differs while the port is held back. A pool macro that
 stays enabled while its bank is idle repeats the bank's last access, which
 writes the same word to the same row again or reads data that the read
 select discards.
@@ -313,46 +384,59 @@ select discards.
 Surviving mutants
 -----------------
 
-The sign-off command's mutant check passes (run 26: 26 of the 30 mutants
+The sign-off command's mutant check passes (run 30: 26 of the 30 mutants
 over all modules killed, the 20 in control logic all killed). Four survive
-every run, and no test at the ports can tell any of them from the design:
+every run of the testbench. Three of them are now caught by the project's
+own checks, and one is proved equal to the design:
 
 - 9, ``rtl/vrx_xing_reset.v``: side A's request logic decodes the stop state
   where it should decode the run state. In the run state the request then
   follows the release state's branch, which differs only when the
-  synchronized acknowledge or the delayed partner reset is high, and in the
-  stop state the moved branch can only raise a request that is already high.
-  A formal proof on a scratch copy of the module, with both clocks free and
-  each reset held for at least three edges of both clocks of the crossing,
-  showed that the acknowledge and the delayed partner reset are never high in
-  the run state, and that the outputs of the changed module equal the
-  original's from each side's first reset on; with shorter resets they can
-  differ. The minimum reset lengths of the Atsugi-VRX interface specification
-  (Resets and modes) give at least four edges of each clock.
+  synchronized acknowledge or the delayed partner reset is high. In the stop
+  state two branches are selected at once, and both keep a request that is
+  already high. ``make prove-reset-crossing`` proves with SymbiYosys (abc
+  pdr) that the outputs of the changed module equal the original's from each
+  side's first reset on. Both copies are built from the RTL and start in the
+  same unknown state, both clocks are free, and the changed multiplexer takes
+  either selected branch in each cycle. Two assumptions are made. Both resets
+  are asserted together at power-up, as the integration notes require. Each
+  root reset is held for at least three edges of each clock of the crossing,
+  which the minimum lengths of the interface specification (Resets and
+  modes) give even when a synchronizer misses the first edge. The proof
+  holds with the RTL synchronizers and with synchronizers that may take a
+  change one edge late. With resets of one edge the outputs differ, and they
+  also differ for a mutant that inverts the same bit in the state logic. The
+  target fails unless both of these cases fail, and it fails on a time-out,
+  an undecided proof or a missing tool. The proof fails without the
+  power-up reset, and also when the changed multiplexer may take any value
+  where two branches are selected, where Yosys leaves it undefined. The
+  target runs in CI.
 - 18, ``rtl/vrx_ingest.v``: the ingest FIFO's core side reads a word only
-  every second cycle (see above). Even when a full FIFO drains after
-  back-pressure, the lanes and the header slots take less than half-rate
-  reads give one port, and the interface specification bounds no latency.
-- 25, ``rtl/vrx_clock_gate.v``: a pool bank's clock gate with its test enable
-  inverted stays open in functional use. The registers behind it (write
-  flag, row and data) are used only by the macros, and only in the cycle
-  after an access, when the bank enable on the free clock is 1; they load at
-  the access edge whether the gate opens for that access alone or in every
-  cycle. A formal comparison of a scratch copy of the bank with ``test_mode``
-  free found the macros' operations and the read select equal. Only the
-  bank's power changes. In shift the inverted enable would stop the scan clock
-  of those flops, which the scan shift simulation of the routed netlist
-  covers.
+  every second cycle (see above). At line rate every handshake at rx0, rx1
+  and the AXI port falls in the same cycle as with the design, so the
+  latency bound of the workload and lite runs cannot see it (53.5, 51.7 and
+  73.0 ns, as for the design). Under back-to-back traffic ``rx0_tready``
+  takes some beats at other times, up to 56 ns either way in axi_stress and
+  6 ns in the saturating burst. Every AW and W handshake still falls in the
+  same ``fab_clk`` cycle, so latencies measured from the last beat move both
+  ways and the mutant is not slower at any port: 279.7 against 279.8 ns
+  (rx0, burst), 1,575.7 against 1,578.8 ns (rx0, axi_stress), equal
+  elsewhere. These traces of all twelve runs were taken on a scratch copy of
+  the testbench. The specification allows a port to take beats later while
+  it holds back, so no check at the ports tells the mutant from the design,
+  and it stays a survivor.
+- 25, ``rtl/vrx_clock_gate.v``: the mutant check names the test enable of
+  pool bank 0's clock gate, but its netlist inverts the SE pin of the
+  register file's gate (``u_regs.u_bank_gate``), because all gates share
+  ``test_mode``. Either gate then stays open in functional use, which no port
+  shows. ``make pool-idle`` (Idle pool simulation) fails on both, and both
+  stand as faults of the sign-off configuration.
 - 27, ``rtl/vrx_ram_256x128.v``: a pool macro stays enabled while its bank
-  is idle (see above). Between a core reset and the bank's first access the
-  repeated operation is whatever the bank registers took while the gate was
-  open in reset, possibly a write of any data to any row. It stops at the
-  first access and can only land on a row that a segment writes again before
-  any read, because the tile writer reads only the words that its segment
-  has written (interface specification, Concurrent requests).
+  is idle (see above). ``make pool-idle`` fails on it, and it stands as a
+  fault of the sign-off configuration.
 
-The proofs for 9 and 25 ran once with the formal tools on scratch copies of
-the two modules. They are not part of the repository and do not run in CI.
+The sign-off command's mutant check runs only the testbench, which may not
+reach inside the block, so 25 and 27 still count as survivors there.
 
 The testbench does not cover R6, R9, R11, R12 and S4. The design review
 assigns them to the scan shift simulation, the skew and insertion script and
@@ -398,6 +482,122 @@ netlist, a cut statement, a renamed scan port, an extra scan flop and an
 unknown cell on a chain. The simulation has no delays, so it shows the shift
 logic and the chain order; shift timing is the sign-off slack check's.
 
+Idle pool simulation
+====================
+
+Each pool bank has its own clock gate, and its two macros are enabled only
+in the cycle after an access, so an idle bank takes no clock or macro power.
+Neither shows at the ports. ``make pool-idle`` runs ``workload``,
+``axi_stress``, ``pool_exhaust``, ``random`` and ``reset_traffic`` on the
+RTL with ``tb/vrx_pool_monitor.sv`` bound into the pool and into every clock
+gate wrapper, so that the testbench itself stays at the ports.
+
+The gate latches the bank's access or the pool reset while the clock is low,
+so a gated edge belongs to the cycle that it ends, and the bank enable
+register passes the access to both macros one cycle later. Both are core
+clock registers, sampled at the falling edge. Edges in reset are allowed
+because every gate's enable is ORed with its domain's reset. The test enable
+is left out because every run holds ``test_mode`` at 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Signal
+     - Expected
+   * - gated clock of bank *b*
+     - one rising edge at the end of each cycle in which ``launch_valid[b]``
+       or the pool reset is 1, none in any other cycle
+   * - ``ce_in`` of both macros of bank *b*
+     - 1 exactly in the cycle after one in which ``launch_valid[b]`` is 1
+       outside reset
+   * - every other clock gate
+     - a rising edge only where its enable was 1 at the end of the low phase
+
+Judging starts in the first cycle in which the pool reset is 1. A run fails
+on an idle or missed edge or enable, an unknown access or reset outside the
+first reset cycle, a bank that no access reaches, or a testbench failure,
+and prints ``POOL PASS`` otherwise. ``flows128``, ``reset_idle``,
+``reset_min`` and ``mode_switch`` leave some banks unused and are not run.
+"Idle" means that the pool's own ``launch_valid`` is low, so a fault that
+launches extra accesses upstream counts as accesses. Every other gate is
+compared with its own enable, which catches an open test enable but not an
+enable that is too broad.
+
+.. list-table:: Accesses per bank on the RTL, each matched by gated edges and by the enables of both macros, with none idle
+   :header-rows: 1
+
+   * - Bank
+     - workload
+     - axi_stress
+     - pool_exhaust
+     - random
+     - reset_traffic
+   * - 0
+     - 2392
+     - 2544
+     - 784
+     - 156
+     - 214
+   * - 1
+     - 320
+     - 1040
+     - 768
+     - 111
+     - 138
+   * - 2
+     - 256
+     - 1040
+     - 768
+     - 76
+     - 108
+   * - 3
+     - 136
+     - 1040
+     - 768
+     - 62
+     - 78
+   * - 4
+     - 80
+     - 1040
+     - 768
+     - 57
+     - 44
+   * - 5
+     - 80
+     - 1040
+     - 720
+     - 49
+     - 7
+   * - 6
+     - 80
+     - 1040
+     - 720
+     - 41
+     - 6
+   * - 7
+     - 48
+     - 1040
+     - 720
+     - 30
+     - 6
+
+``make pool-idle-netlist`` runs ``workload`` and ``axi_stress`` on the
+routed netlist with the kit's cell models. ``tb/pool_monitor_bind.py`` finds
+each bank's gates (the router copies some), macros and access registers by
+name. The runs start from random values in two states, because in four
+states the testbench's first register access got no ``PREADY``. The cause
+was not found, so the monitor's checks for unknown values do nothing in
+these runs. On the netlist of run 29 they gave the counts above, with two
+gates on banks 0 to 3, and none of the 53 gates pulsed with its enable low.
+
+The RTL check failed on ``tests/cases/mutant25_bank_gate_open.patch``,
+``mutant25_register_gate_open.patch`` and
+``mutant27_macro_enable_idle.patch``, each of which passes the testbench,
+and these stand as faults in ``signoff/vrx.toml``. The netlist check failed
+on scratch copies of the run 29 netlist with bank 0's gates open and with
+bank 3's low macro enable tied to 1.
+
 Checks of the layout
 ====================
 
@@ -413,7 +613,10 @@ not measure, each on the final layout, and each fails where it cannot run:
 - ``make slvt-share``: share of SLVT cells (28%),
 - ``make xcheck`` and ``make mode-switch``: the four-state reset simulation
   and the mode-switch simulation,
-- ``make scan-shift``.
+- ``make scan-shift``,
+- ``make pool-idle`` and ``make pool-idle-netlist``: the idle pool
+  simulation on the RTL and on the routed netlist,
+- ``make prove-reset-crossing``: the proof for mutant 9.
 
 Each was seen to fail on a bad input: the SLVT share on a layout with every
 cell swapped to SLVT, the four-state reset simulation and the pulse monitor
@@ -432,12 +635,16 @@ command and then all of these.
 Running
 =======
 
-From the root of the repository, with the simulation models of the kit's
-standard cells added to the file list::
+The testbench runs in the simulator that ``tools/README.rst`` names. From
+the root of the repository::
 
    python3 model/gen_cases.py --out tests/cases
-   verilator --binary --timing --top-module vrx_tb rtl/models/*.v rtl/*.v tb/vrx_tb.sv
-   obj_dir/Vvrx_tb +test=workload +period_ns=0.678
+   make bench-case CASE=workload
 
-``+verbose`` prints each command as it runs. The testbench writes no files,
-and its random choices come from its own generators with fixed seeds.
+``CASE`` selects the run, and the target adds ``+period_ns=0.678`` as the
+sign-off command does. It prints the run's ``test``, ``FIGURE``, ``ERROR``
+and ``BENCH`` lines, keeps the log in ``build/vrx/checks/bench_CASE.log``
+and fails unless the last line is ``BENCH PASS``, so a name without vectors
+fails. ``BENCH_ARGS=+verbose`` prints each command as it runs. The
+testbench writes no files, and its random choices come from its own
+generators with fixed seeds.
