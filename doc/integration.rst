@@ -194,7 +194,7 @@ without a clock have no hold check.
 The mode constraints in ``constraints/`` take their port budgets from the
 clock arrival at the port registers through the sign-off command's SDC
 helper, which they source from its installed folder. The hand-off
-constraints need no helper: ``make handoff`` writes each mode at each corner
+constraints need no helper, because ``make handoff`` writes each mode at each corner
 as one flat file whose port delays are numbers, resolved against the
 arrival at the reference register of each port in that corner. The mean
 arrivals of run 29 are given below for reference.
@@ -299,7 +299,7 @@ and from lite to full it is 0.
    * - 2
      - Pause ingest by writing ``CTRL`` to 0.
      - ``STATUS.idle`` reads 1. Each port takes the rest of its frame in
-       progress, and the MAC holds later frames while ``rx_tready`` is low.
+       progress, and the MAC holds later frames while ``rx*_tready`` is low.
    * - 3
      - Drive ``core_clk_sel`` to its new value.
      - ``STATUS.core_clk_sel`` reads the new value.
@@ -373,8 +373,10 @@ Resets
 The four resets ``rst_core_n``, ``rst_mac_n``, ``rst_fab_n`` and
 ``rst_apb_n`` are active low and asynchronous, and each is synchronized
 inside the block. They may be asserted and released in any order, alone or
-together, but each must meet its minimum length with its clock running. At
-power-up all four are asserted together. Each reset is synchronized at the
+together, but each must meet its minimum length. ``rst_mac_n``,
+``rst_fab_n`` and ``rst_apb_n`` need their own clock running for that time,
+and ``rst_core_n`` needs none, because it stops the core clock. At power-up
+all four are asserted together. Each reset is synchronized at the
 root of its clock and then registered once in each unit, and every register
 resets synchronously from that stage.
 

@@ -194,8 +194,8 @@ Ports
 
 The APB port has no ``PSTRB`` or ``PPROT``, and each write writes the whole
 register. The AXI4 master has no ID ports and issues all transactions with one
-ID. The ``LANES`` parameter of the block (3 to 6, default 4 in the RTL, set
-to 3 for this block) changes no port.
+ID. The ``LANES`` parameter of the block (3 to 6, 3 in ``vrx_top``)
+changes no port.
 
 Frames
 ======
@@ -698,7 +698,7 @@ it, and ``FLOW_CMD`` with op 0 or 3 does nothing.
 
 A port enable that is cleared takes effect at the next frame
 boundary. The frame in progress is taken whole, and later frames are held
-off by ``rx_tready`` low, not dropped. A read of ``STATUS`` that starts after
+off by ``rx*_tready`` low, not dropped. A read of ``STATUS`` that starts after
 ``core_clk_sel`` has changed returns the new value, and a read that returns
 it completes after the core clock has switched, because the switch ends
 within 3.5 ns and the response of the read takes at least one ``apb_clk``
@@ -757,11 +757,11 @@ Concurrent requests
    * - Next-pointer writes by both writers in one cycle
      - One waits, and both are written.
    * - A full ingest FIFO
-     - ``rx_tready`` is low until a word is free. No beat is dropped.
+     - ``rx*_tready`` is low until a word is free. No beat is dropped.
    * - An exhausted pool
      - A writer without a free page waits and counts ``POOL_STALLS``. The
        lanes, the parser and the ingest FIFO fill behind it and
-       ``rx_tready`` falls. Nothing is dropped, and ingest resumes as the
+       ``rx*_tready`` falls. Nothing is dropped, and ingest resumes as the
        tile writer frees pages.
    * - A slow frame store (``axi_awready`` or ``axi_wready`` low)
      - The tile FIFO, the jobs and the pool fill, and ingest back-pressures
@@ -817,11 +817,14 @@ drains. Ethernet jumbo frames lie well within it.
 Resets and modes
 ================
 
-Each domain has a reset pin, active low and asynchronous. The resets
-may be asserted and released in any order, alone or together. Each must be
-held at least as long as the table gives, with its clock running. The core
-clock is stopped while ``rst_core_n`` is low and restarts on release on the
-source that ``core_clk_sel`` selects, which must then run. ``rst_core_n``
+Each domain has a reset pin, active low and asynchronous. At power-up all
+four are asserted together. After that the resets may be asserted and
+released in any order, alone or together. Each must be held at least as long
+as the table gives. ``rst_mac_n``, ``rst_fab_n`` and ``rst_apb_n`` need
+their own clock running for that time. ``rst_core_n`` needs none, because
+the core clock is stopped while it is low and restarts on release on the
+source that ``core_clk_sel`` selects, which must then run, together with
+``mac_clk``, ``fab_clk`` and ``apb_clk``. ``rst_core_n``
 acts at once, even with the core clock stopped. ``rst_mac_n``, ``rst_fab_n``
 and ``rst_apb_n`` act after a two-flop synchronizer on their own clock and
 one registered stage in each unit.
@@ -839,7 +842,7 @@ one registered stage in each unit.
        contexts (cleared again by hardware), and the pool. Frames in flight
        are dropped uncounted. Once the crossings run again, the mac side
        takes and discards the rest of a frame in progress and then holds
-       ``rx_tready`` low, because both port enables are 0. The AXI4 master
+       ``rx*_tready`` low, because both port enables are 0. The AXI4 master
        completes each burst whose AW was issued, sending the beats not yet
        sent with ``wstrb`` 0, and then discards the rest of the tile FIFO.
        An APB access in progress ends with ``PSLVERR`` 1 once the crossing
@@ -864,7 +867,7 @@ one registered stage in each unit.
        command already taken completes.
 
 No port accepts a transfer while the logic behind it is in reset or while its
-crossing is being reset. ``rx_tready`` is low while an ingest crossing holds.
+crossing is being reset. ``rx*_tready`` is low while an ingest crossing holds.
 ``axi_awvalid`` and ``axi_wvalid`` are low in a fab reset, and during a core
 reset they are raised only to complete issued bursts. ``axi_bready`` is low in
 a fab reset, and responses taken while the core is in reset are not counted.

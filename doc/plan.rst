@@ -5,11 +5,9 @@ Atsugi-VRX design specification
 Atsugi-VRX receives up to 128 SMPTE ST 2110-20 video flows from two 100GbE
 MACs and writes their video rows into mosaic tiles of the frame store of
 the compositor. It is one hardened block on ASAP7 (level ``vrx``, top module
-``vrx_top``) with 46 SRAM macros, and its core runs at 1.475 GHz. This
-document specifies the units, memories, clocks, resets, floorplan and power
-grid, and derives the main sizes and margins.
-What is seen at the ports and registers is specified in the Atsugi-VRX
-interface specification.
+``vrx_top``) with 46 SRAM macros, and its core runs at 1.475 GHz. What is
+seen at the ports and registers is specified in the Atsugi-VRX interface
+specification.
 
 Data flow
 =========
@@ -1076,12 +1074,12 @@ macro, tied to its M4 supply pins.
 
 M8 and M9 run at the pitch that leaves their taps 10.8 um apart, since
 they carry no signal. The straps take about a tenth of M5 and a quarter of
-M7; global routing of run 28 then used 20% of the signal tracks left on M5
+M7. Global routing of run 28 then used 20% of the signal tracks left on M5
 and 22% on M7.
 
-Static IR drop is held to 2% of the
-supply on each rail (14 mV at the typical 0.7 V that the drop is read at;
-12.6 mV at 0.63 V), with the macros estimated at 3 mW
+Static IR drop is held to 2% of the supply on each rail (14 mV at the
+typical 0.7 V at which the drop is read, and 12.6 mV at 0.63 V), with the
+macros estimated at 3 mW
 for each ``256x128`` and 1.5 mW for each other macro (93 mW for all 46).
 The cell power comes from the activity of the sustained workload run.
 
@@ -1245,7 +1243,9 @@ Die size
 
 The die area is ``(cells + 30,150 um2) / 0.62``. With about 12,700 um2 of
 cells this is 69,110 um2, which at 5:1 gives about 588 x 118 um. The outline
-is fixed from the synthesized cell area at RTL freeze.
+is fixed from the synthesized cell area at RTL freeze (commit c9d167e): a die
+of 575.1 x 115.02 um (66,148 um2) with 418 rows of core (64,662 um2), which
+the frozen netlist fills to 61.75% at the floorplan.
 
 Sizing rule
 -----------
@@ -1261,4 +1261,5 @@ cells, and from a trial at four lanes with *N* placed cells the choice is
 included), well above the aim of 80,000. The rule then gives the smallest
 accepted value, and three lanes still carry both ports at line rate (see
 Throughput). The workload run of the testbench measures 100% of line rate and
-4.00 core cycles a header record at both three and four lanes.
+4.00 core cycles a header record at both three and four lanes (run 23 and
+the runs before it).

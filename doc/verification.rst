@@ -133,7 +133,7 @@ also prints its first failure with the time and the phase.
      - every counter and the context words of the flows against the model,
        the flow table read back, unlisted and write-only addresses read 0,
        read-only registers ignore writes
-   * - ``rx_tready``
+   * - ``rx*_tready``
      - low in a mac or core reset and in the first cycle after each, no
        frame taken by a disabled port
    * - Core reset
@@ -152,7 +152,7 @@ The checks were tried on a behavioural model of the block, which is not part
 of the project, with 38 faults planted one at a time, among them a wrong
 repack order, a burst across 4 KiB, a dropped ``awvalid``, a W beat ahead of
 its address, a lost row, a missing ``PSLVERR``, a burst left unfinished at a
-core reset, ``rx_tready`` high in a core reset, a register written through
+core reset, ``rx*_tready`` high in a core reset, a register written through
 its read-only address and ``PREADY`` in the second cycle after an APB reset.
 Each fault made the run aimed at it fail, and every row of the table above
 failed at least once.
@@ -480,7 +480,7 @@ model (the simulator stopped) and the scan inputs of two chains swapped (the
 tracer stopped). The tracer alone failed on a tied scan input, a truncated
 netlist, a cut statement, a renamed scan port, an extra scan flop and an
 unknown cell on a chain. The simulation has no delays, so it shows the shift
-logic and the chain order; shift timing is the sign-off slack check's.
+logic and the chain order. Shift timing is left to the sign-off slack check.
 
 Idle pool simulation
 ====================
@@ -626,17 +626,17 @@ routed-design checks on the faults of run 16, the clock judge on its three
 written cases and the scan shift simulation on the faults above.
 
 The block is hardened as one level with no partition inside it, so no flat
-timing across a hierarchy is needed: the sign-off command times the whole
-layout in every mode. The constraints set no slew limit on the clock paths,
-so no clock-path slew script is needed; the sign-off command's electrical check reads the
-libraries' slew limits at every pin. ``make signoff`` runs the sign-off
-command and then all of these.
+timing across a hierarchy is needed, and the sign-off command times the
+whole layout in every mode. The constraints set no slew limit on the clock
+paths, so no clock-path slew script is needed. The sign-off command's
+electrical check reads the libraries' slew limits at every pin.
+``make signoff`` runs the sign-off command and then all of these.
 
 Running
 =======
 
-The testbench runs in the simulator that ``tools/README.rst`` names. From
-the root of the repository::
+The testbench runs in the simulator that the tool notes in ``tools/`` name.
+From the root of the repository::
 
    python3 model/gen_cases.py --out tests/cases
    make bench-case CASE=workload
