@@ -48,6 +48,8 @@ Run   Stage reached          Setup WNS Setup TNS Hold WNS Overflow  DRC   Area (
 27    final, change stage    0.0       0         0.0      not kept  0     not kept    ``27-power-grid.rst``
 28    final, change stage    0.0       0         0.0      1,901     0     44,577      ``27-power-grid.rst``
 29    final, change stage    0.0       0         0.0      1,484     0     44,722      ``29-scan-enable-slew.rst``
+30    final, change stage    0.0       0         0.0      1,484     0     44,722      ``30-clean-checkout-and-release.rst``
+31    final, change stage    0.0       0         0.0      1,484     0     44,722      ``30-clean-checkout-and-release.rst``
 ===== ====================== ========= ========= ======== ========= ===== =========== =============================
 
 Run 00 is the trial clock tree that the flow had before timing repair; its
@@ -60,8 +62,9 @@ that passed had no gcell edge short of physical tracks.
 From run 26 on, the routed database passes through a scripted change stage
 in every mode at both corners before the final step, and the figures are
 the stage's own report after it (the ``eco:`` lines of its log); the
-whole sign-off command judged runs 26, 28 and 29. Run 29 is the flow as it
-stands; its figures are in the README.
+whole sign-off command judged runs 26, 28 to 31. Runs 30 and 31 rebuilt the
+layout of run 29 bit for bit from clean checkouts with one ``make signoff``,
+and run 31 signed off release 1.0. Its figures are in the README.
 
 Run 22's clock figures, from ``make clock-report``
 on the final database with extracted parasitics, are:
