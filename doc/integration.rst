@@ -10,8 +10,9 @@ scan enter on the west edge. The ports, registers and reset behaviour are
 specified in the Atsugi-VRX interface specification, and the floorplan and
 power grid in the Atsugi-VRX design specification.
 
-Layout figures in these notes come from run 29, the layout that signed off
-(RTL of commit c9d167e, flow of commit 0701941, built by ``make final``).
+Layout figures in these notes come from run 29 (RTL of commit c9d167e, flow
+of commit 0701941, built by ``make final``). Runs 30 and 31 rebuilt that
+layout bit for bit from clean checkouts, and run 31 signed off release 1.0.
 Budgets and limits are the specification's.
 
 Pins
@@ -575,8 +576,9 @@ Hand-off views
 ==============
 
 ``make handoff`` builds these views from the final database into
-``build/vrx/handoff``. The views handed over come from the layout of run 29
-(RTL of commit c9d167e, flow of commit 0701941), which passed sign-off.
+``build/vrx/handoff``. The views of release 1.0 were built from the layout of
+run 31 (commit b92a5f8), the release run, which is run 29's layout rebuilt
+bit for bit.
 
 .. list-table::
    :header-rows: 1

@@ -470,7 +470,8 @@ chain's length before, inverted where the chain inverts, as four-state
 values, so that an unknown output fails. The last line is ``SCAN PASS`` or
 ``SCAN FAIL``.
 
-On run 26 it passed with seed 1 in 82 seconds: chains 0 to 12 hold 1,447
+On run 26 it passed with seed 1 in 82 seconds, and again on runs 30 and
+31: chains 0 to 12 hold 1,447
 flops each, chain 13 (mac) 1,138, chain 14 (fab) 682 and chain 15 (apb) 99,
 20,730 in all. It was seen to fail on copies of the routed netlist with one
 fault each: the core clock mux's scan clock enable wired to
@@ -588,7 +589,7 @@ each bank's gates (the router copies some), macros and access registers by
 name. The runs start from random values in two states, because in four
 states the testbench's first register access got no ``PREADY``. The cause
 was not found, so the monitor's checks for unknown values do nothing in
-these runs. On the netlist of run 29 they gave the counts above, with two
+these runs. On the netlists of runs 29 and 31 they gave the counts above, with two
 gates on banks 0 to 3, and none of the 53 gates pulsed with its enable low.
 
 The RTL check failed on ``tests/cases/mutant25_bank_gate_open.patch``,
