@@ -603,7 +603,9 @@ bit for bit.
      - ``vrx_top.v``
      - gate-level Verilog of the routed block with its scan chains, for
        chip simulation, equivalence checks and timing. Fillers, decaps and
-       tap cells, which have no signal pins, are left out.
+       tap cells, which have no signal pins, are left out. Simulation also
+       needs the kit's cell models and the SRAM models in ``rtl/models/``,
+       and chip layout the kit's LEF and Liberty of the four SRAM macros.
    * - SPEF
      - ``vrx_top.slow.spef``, ``vrx_top.fast.spef``
      - parasitics of the routed block, for flat timing of the chip

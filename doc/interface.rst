@@ -194,7 +194,12 @@ Ports
 
 The APB port has no ``PSTRB`` or ``PPROT``, and each write writes the whole
 register. The AXI4 master has no ID ports and issues all transactions with one
-ID. The ``LANES`` parameter of the block (3 to 6, 3 in ``vrx_top``)
+ID. It has no read channels and no ``AWLOCK``, ``AWCACHE``, ``AWPROT``,
+``AWQOS``, ``AWREGION`` or ``AWUSER``. An interconnect that needs them ties
+them to 0, which gives normal, non-bufferable, unprivileged, secure data
+writes. ``axi_bready`` is 1 outside a fab reset, and the master does not count
+outstanding writes, so their number is limited only by the AW handshakes that
+the frame store accepts. The ``LANES`` parameter of the block (3 to 6, 3 in ``vrx_top``)
 changes no port.
 
 Frames
