@@ -66,5 +66,6 @@ insertion at 377.2 ps at the slow corner, against 370.6 ps from
 specification's 380 ps.
 
 Neither run recorded its figures (``--record``), so each compared them with
-``runs/signoff.csv``. Run 31's summary is ``signoff/reports/vrx.run31.txt``
-and run 30's ``signoff/reports/vrx.run30.txt``.
+``runs/signoff.csv``. Run 31's summary is ``signoff/reports/vrx.run31.txt``.
+Run 30's summary is not kept, because its lock note names a folder outside
+the repository; its figures are those of the table above.
