@@ -333,14 +333,16 @@ signoff: $(RESULTS)/6_final.gds
 	exit $$status
 
 # a short excerpt of the last sign-off run, with the timing of each mode at each corner, for the
-# repository: make signoff-excerpt SIGNOFF_RUN=build/signoff/vrx TITLE="..."
+# repository, with the duration of each timer session against its time-out:
+# make signoff-excerpt SIGNOFF_RUN=build/signoff/vrx TITLE="..."
 SIGNOFF_RUN ?= $(SIGNOFF_OUT)
 SIGNOFF_EXCERPT ?= signoff/reports/$(DESIGN).txt
 
 signoff-excerpt:
 	test -n "$(TITLE)"
 	mkdir -p $(dir $(SIGNOFF_EXCERPT))
-	python3 flow/signoff_excerpt.py $(SIGNOFF_RUN)/report.json --title "$(TITLE)" > $(SIGNOFF_EXCERPT).new
+	python3 flow/signoff_excerpt.py $(SIGNOFF_RUN)/report.json --title "$(TITLE)" --config signoff/$(DESIGN).toml \
+	  > $(SIGNOFF_EXCERPT).new
 	mv $(SIGNOFF_EXCERPT).new $(SIGNOFF_EXCERPT)
 
 .PHONY: slvt-share model-check function-check ci signoff signoff-excerpt

@@ -1,6 +1,13 @@
 include = "signoff/vrx.limits.toml"
 design = "design.json"
 
+# the constraint audit of each mode searches paths from every input port, before and after the
+# exceptions, and each search visits all timed endpoints. Against its 60-minute time-out, the audits
+# of run 30 took 34 (full), 36 (lite) and 47 (shift) minutes, and on a slower machine of the same
+# kind full passed 60 minutes. 3 multiplies every tool's time-out by three, which gives an audit 180
+# minutes, almost four times the longest seen here
+patience = 3
+
 # the build folder of the layout to judge; -D build=FOLDER judges another
 [vars]
 build = "build/vrx"
