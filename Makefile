@@ -120,7 +120,7 @@ PICTURE_STAGE ?= $(notdir $(basename $(LATEST_ODB)))
 PICTURE_VIEWER ?= openroad
 
 picture:
-	test -n "$(PICTURE_STAGE)"
+	test -n "$(PICTURE_STAGE)" || { echo "picture: no database of the flow in $(RESULTS); make final builds the layout"; exit 1; }
 	rm -f $(BUILD_DIR)/$(DESIGN).png
 	if [ "$(PICTURE_STAGE)" = 6_final ]; then cp $(RESULTS)/6_final.def $(RESULTS)/6_final.odb.def; \
 	  else $(FLOW) $(PICTURE_STAGE).odb.def; fi
@@ -134,6 +134,10 @@ picture:
 CLOCK_REPORT_ODB ?= $(LATEST_ODB)
 CLOCK_REPORT = $(BUILD_DIR)/clock_report.txt
 
+# the parasitics of the sign-off run in SIGNOFF_RUN are measured beside the flow's own where the run
+# read this layout, which its report lists by the checksum of the design exchange file
+CLOCK_REPORT_DEF = $(basename $(CLOCK_REPORT_ODB)).def
+
 # the specification's insertion delay and skew of the core and fabric clocks, from the port, judged on
 # every layout but the tree's first estimate, which the clock tree stage reports for information
 CLOCK_JUDGE ?= 1
@@ -141,33 +145,65 @@ CLOCK_INSERTION_PS = 380
 CLOCK_SKEW_PS = 60
 
 clock-report:
-	test -n "$(CLOCK_REPORT_ODB)"
+	test -s "$(CLOCK_REPORT_ODB)" \
+	  || { echo "clock-report: no database $(or $(CLOCK_REPORT_ODB),of the flow in $(RESULTS)); make final builds the layout"; exit 1; }
 	rm -f $(CLOCK_REPORT)
+	signoff=; \
+	note="no sign-off run in $(SIGNOFF_RUN)"; \
+	if [ -s $(SIGNOFF_RUN)/parasitics/SS.spef ] && [ -s $(SIGNOFF_RUN)/parasitics/FF.spef ]; then \
+	  note="the sign-off run in $(SIGNOFF_RUN) did not read this layout"; \
+	  if [ -s $(CLOCK_REPORT_DEF) ] && grep -q "\.def\": \"$$(sha256sum < $(CLOCK_REPORT_DEF) | cut -c1-64)\"" \
+	    $(SIGNOFF_RUN)/report.json 2>/dev/null; then \
+	    signoff=$(abspath $(SIGNOFF_RUN)); \
+	  fi; \
+	fi; \
 	for mode in full lite; do \
 	  for corner in slow fast; do \
+	    report=$(abspath $(REPORTS))/clock_$${mode}_$${corner}.rpt; \
+	    figures=; \
+	    if [ -n "$$signoff" ]; then \
+	      figures=$$report.signoff; \
+	      case $$corner in slow) spef=$$signoff/parasitics/SS.spef;; fast) spef=$$signoff/parasitics/FF.spef;; esac; \
+	      $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_$${mode}_$${corner}_signoff \
+	        CLOCK_REPORT_ODB=$(abspath $(CLOCK_REPORT_ODB)) CLOCK_REPORT_SDC=constraints/vrx_$${mode}.sdc \
+	        CLOCK_REPORT_CORNER=$${corner} CLOCK_REPORT_SPEF=$$spef CLOCK_REPORT_FILE=$$figures > /dev/null \
+	        || { tail -5 $(FLOW_LOGS)/clock_$${mode}_$${corner}_signoff.log; exit 1; }; \
+	    fi; \
 	    $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_$${mode}_$${corner} \
 	      CLOCK_REPORT_ODB=$(abspath $(CLOCK_REPORT_ODB)) CLOCK_REPORT_SDC=constraints/vrx_$${mode}.sdc \
-	      CLOCK_REPORT_CORNER=$${corner} CLOCK_REPORT_FILE=$(abspath $(REPORTS))/clock_$${mode}_$${corner}.rpt > /dev/null \
-	      || exit 1; \
-	    cat $(REPORTS)/clock_$${mode}_$${corner}.rpt >> $(CLOCK_REPORT); \
+	      CLOCK_REPORT_CORNER=$${corner} CLOCK_REPORT_SIGNOFF_FIGURES=$$figures CLOCK_REPORT_SIGNOFF_NOTE="$$note" \
+	      CLOCK_REPORT_FILE=$$report > /dev/null \
+	      || { tail -5 $(FLOW_LOGS)/clock_$${mode}_$${corner}.log; exit 1; }; \
+	    cat $$report >> $(CLOCK_REPORT); \
 	    echo >> $(CLOCK_REPORT); \
 	  done; \
-	done
-	cat $(CLOCK_REPORT)
+	done; \
+	cat $(CLOCK_REPORT); \
 	if [ "$(CLOCK_JUDGE)" = 1 ]; then \
 	  python3 flow/clock_limits.py $(CLOCK_REPORT) --insertion $(CLOCK_INSERTION_PS) --skew $(CLOCK_SKEW_PS) \
-	    --pending $(PENDING); \
+	    --signoff $$([ -n "$$signoff" ] && echo expected || echo none) --pending $(PENDING); \
 	fi
 
-# the judge of the clock report fails on a figure over its limit, a missing section and a row that it
-# cannot read
+# the judge of the clock report fails on a figure over its limit, on either side, a missing section, a
+# row that it cannot read, and a report without the sign-off parasitics where they were expected; each
+# case must name its fault
+CLOCK_LIMIT_CASES = over:none short:none garbled:none signoff_missing:expected signoff_garbled:expected \
+  signoff_over:expected
+
 clock-limits-cases:
-	for case in over short garbled; do \
-	  if python3 flow/clock_limits.py tests/cases/clock_report_$$case.txt --insertion $(CLOCK_INSERTION_PS) \
-	    --skew $(CLOCK_SKEW_PS) --pending /dev/null > /dev/null; then echo "clock limits: $$case passed"; exit 1; fi; \
+	for case in $(CLOCK_LIMIT_CASES); do \
+	  name=$${case%:*}; \
+	  output=$$(python3 flow/clock_limits.py tests/cases/clock_report_$$name.txt --insertion $(CLOCK_INSERTION_PS) \
+	    --skew $(CLOCK_SKEW_PS) --signoff $${case#*:} --pending /dev/null) && { echo "clock limits: $$name passed"; exit 1; }; \
+	  echo "$$output" | grep -E '^CLOCK (FAIL|ERROR) ' | sed "s/^/$$name: /" | grep . \
+	    || { echo "clock limits: $$name failed without naming its fault"; exit 1; }; \
 	done
 	python3 flow/clock_limits.py tests/cases/clock_report_over.txt --insertion $(CLOCK_INSERTION_PS) \
-	  --skew $(CLOCK_SKEW_PS) --pending /dev/null | grep FAIL
+	  --skew $(CLOCK_SKEW_PS) --signoff none --pending /dev/null | grep -F 'CLOCK FAIL core_clk insertion full slow: 391.0 ps'
+	for fault in 'core_clk insertion full slow: 383.4 ps' 'core_clk skew lite fast: 62.0 ps'; do \
+	  python3 flow/clock_limits.py tests/cases/clock_report_signoff_over.txt --insertion $(CLOCK_INSERTION_PS) \
+	    --skew $(CLOCK_SKEW_PS) --signoff expected --pending /dev/null | grep -F "CLOCK FAIL $$fault" || exit 1; \
+	done
 
 # hand-off views of the final layout: GDS, LEF abstract, netlist, and at the slow and fast corners
 # Liberty, SPEF and the constraints of every mode as flat files whose port delays are numbers
@@ -270,7 +306,7 @@ ci-check:
 
 # the sign-off command's early checks on the placed design
 EARLY_DEF = $(RESULTS)/3_place.early.def
-EARLY_OUT = build/signoff/$(DESIGN).early
+EARLY_OUT = $(BUILD_DIR)/signoff/early
 
 early: $(RESULTS)/3_place.odb
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/early_def.tcl RUN_LOG_NAME_STEM=early_def \
@@ -305,7 +341,7 @@ SIGNOFF_THREADS ?= 4
 
 function-check:
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants \
-	  --out build/signoff/$(DESIGN).function
+	  --out $(BUILD_DIR)/signoff/function
 
 # continuous integration: make stops at the first step that fails, so the count is printed only
 # when every step has run and passed
