@@ -35,7 +35,7 @@ bench-case:
 	mkdir -p $(CHECK_DIR)
 	$(POPPY) sim --top vrx_tb --threads $(SIM_THREADS) $(SIM_RTL) tb/vrx_tb.sv \
 	  +test=$(CASE) +period_ns=0.678 $(BENCH_ARGS) > $(CHECK_DIR)/bench_$(CASE).log 2>&1 || { tail -20 $(CHECK_DIR)/bench_$(CASE).log; exit 1; }
-	grep -E '^(test |FIGURE|ERROR|BENCH)' $(CHECK_DIR)/bench_$(CASE).log
+	grep -E '^(test |FIGURE|LATENCY|ERROR|BENCH)' $(CHECK_DIR)/bench_$(CASE).log
 	test "$$(tail -n 1 $(CHECK_DIR)/bench_$(CASE).log)" = 'BENCH PASS'
 
 # idle pool banks: each bank's gated clock pulses only at its accesses and in reset, its macros
@@ -66,8 +66,9 @@ SCAN_KIT_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(
 .PHONY: scan-shift
 
 scan-shift:
-	test -s $(SCAN_NETLIST)
-	test -n "$(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)"
+	test -s $(SCAN_NETLIST) || { echo "scan-shift: no routed netlist $(SCAN_NETLIST); make final builds it"; exit 1; }
+	test -n "$(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)" \
+	  || { echo "scan-shift: no cell models of the kit in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
 	mkdir -p $(CHECK_DIR)
 	rm -rf $(SCAN_CELL_DIR)
 	mkdir -p $(SCAN_CELL_DIR)
@@ -94,7 +95,7 @@ POOL_CELL_DIR = $(CHECK_DIR)/pool_cells
 .PHONY: pool-idle-netlist
 
 pool-idle-netlist:
-	test -s $(POOL_NETLIST)
+	test -s $(POOL_NETLIST) || { echo "pool-idle-netlist: no routed netlist $(POOL_NETLIST); make final builds it"; exit 1; }
 	test -n "$(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)"
 	mkdir -p $(CHECK_DIR)
 	rm -rf $(POOL_CELL_DIR)

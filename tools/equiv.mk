@@ -2,7 +2,7 @@
 
 EQCHECK ?= eqcheck
 EQUIV_PYTHON ?= python3
-EQUIV_DIR ?= build/equiv
+EQUIV_DIR ?= $(BUILD_DIR)/equiv
 EQUIV_THREADS ?= 8
 EQUIV_WALL_S ?= 780
 EQUIV_TOP = vrx_top
