@@ -175,3 +175,153 @@ bit for bit and gave SIGNOFF PASS.
      - The checks at both enable pins are in the constraints of every mode,
        and the sign-off command's slack check of run 30 meets them in every
        mode at every corner. The per-mode timing reports list them.
+
+Release 1.1 change
+==================
+
+The interrupt of release 1.1, which the Atsugi-VRX design specification plans
+in its section Engineering change of release 1.1, was reviewed in the same way
+before its RTL was written. Cases were worked through its interface, plan
+and integration text against the release 1.0 RTL and layout. Findings E1 to
+E12 come from that review, and every fix is part of the Atsugi-VRX interface
+specification, the design specification or the integration notes. The
+covering runs belong to the ECO, and none of them has run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A new sink makes its clock leaf later. Under the earlier rule, which
+       let a leaf take new flops up to 32 registers within 25 um, the 11
+       ungated core flops on one leaf of the register block raise
+       ``core_clk`` insertion from 377.2 ps to about 380.9 ps with the
+       sign-off parasitics (an estimate from a timing analysis of the
+       release layout at the slow corner with lumped leaf loads).
+       Incremental detailed routing can also move the clock trunks.
+     - serious
+     - Each new flop goes on the leaf with the fewest released sinks among
+       those of its clock or scan enable within 20 um, and a leaf takes at
+       most two new flops. No tree is built or rebalanced. The ECO's clock
+       report judges insertion and skew against 380 and 60 ps, and a miss
+       stands in ``signoff/pending``.
+     - the ECO's clock report on the sign-off parasitics, to be run in the
+       release 1.1 run
+   * - E2
+     - The fillers were placed after the incremental detailed routing. A
+       decap cell dropped into a gap after routing can land on the M1 shapes
+       of a new wire and give a short or a spacing marker.
+     - moderate
+     - The fillers are placed back before the last detailed routing, as in
+       the release's change stage.
+     - the ECO's sign-off configuration, routing and DRC checks, to be run
+       in the release 1.1 run
+   * - E3
+     - Resets and irq said that neither register changes in an APB reset.
+       An ``IRQ_STATUS`` write whose request leaves the APB side 1 ns
+       before ``rst_apb_n`` falls still clears its bit in the core about
+       3 ns later, so a testbench written from that row fails a correct
+       design.
+     - moderate
+     - A write of an access that the reset abandons may or may not take
+       effect, as Resets and modes states for every register.
+     - the ``interrupt`` run of the ECO's testbench (resets), to be run in
+       the release 1.1 run
+   * - E4
+     - ``apb_clk`` may stop while the core is in reset. ``irq`` is then
+       unknown at power-up and stays high through a core reset, while the
+       integration notes said that it is low in every reset.
+     - moderate
+     - ``irq`` changes only at ``apb_clk`` edges, is unknown at power-up and
+       keeps its value while ``apb_clk`` is stopped. The interrupt
+       controller ignores ``irq`` until ``apb_clk`` has run four cycles
+       after a reset.
+     - the ``interrupt`` run (resets) and the four-state reset simulation
+       with ``irq``, to be run in the release 1.1 run
+   * - E5
+     - The handler read ``IRQ_STATUS``, then the counters, then cleared the
+       bits. An error response between the counter read and the clear is
+       cleared with its bit and raises no interrupt, so software holds 5
+       errors while ``AXI_ERRORS`` is 6 until some later event.
+     - moderate
+     - The handler reads ``IRQ_STATUS``, clears the bits that it read, and
+       then reads the counters. An event before the clear is in the counter
+       read, and one after it sets its bit again.
+     - the ``interrupt`` run (clear against event), to be run in the release
+       1.1 run. The handler's order itself is software and is not tested.
+   * - E6
+     - Which registers' logic differs was not defined. Taken as whole fan-in
+       cones from a new synthesis, the read data register alone replaces a
+       repaired cone of 1,069 gates with unplaced ones and adds about 2,000
+       names to the ``[frozen]`` exceptions.
+     - moderate
+     - The router's netlist update proves each register, macro and output
+       port input of the layout equal to the new netlist's or not, and only
+       differing inputs get new gates. A trial run on the new netlist before
+       scan gave 121 new and 16 removed cells.
+     - the ECO's sign-off configuration, frozen check with its cell counts
+       and the equivalence checks, to be run in the release 1.1 run
+   * - E7
+     - The ``[frozen]`` exceptions lacked the output buffer of ``irq``,
+       which the electrical check requires at every output that switches,
+       the fillers that the stage removes and places again, and the new
+       sinks of clock leaves.
+     - minor
+     - The plan lists every planned exception: the port, pin and output
+       buffer, new, removed and resized cells, the fillers, rerouted nets
+       and new clock sinks.
+     - the ECO's sign-off configuration, electrical and frozen checks, to be
+       run in the release 1.1 run
+   * - E8
+     - The latency figures of ``irq`` did not say where they count. At the
+       pin the ``apb_clk`` tree adds about 0.53 ns and the output path up to
+       its budget, so a netlist simulation with delays that measures at the
+       pin can see more than 30.68 ns.
+     - minor
+     - The figures count clock edges at the registers and leave out
+       insertion, wire and output delay.
+     - the ``interrupt`` run (latency window), to be run in the release 1.1
+       run
+   * - E9
+     - The ``rst_mac_n`` and ``rst_fab_n`` rows said that neither register
+       changes and then that an event sets its bit. They also said that
+       ``axi_bready`` is low in the whole fab reset, although it falls on
+       the third or fourth ``fab_clk`` edge.
+     - minor
+     - Neither reset clears a register, and ``axi_bready`` falls on the
+       third or fourth ``fab_clk`` edge after ``rst_fab_n`` falls.
+     - the ``interrupt`` run (resets), to be run in the release 1.1 run
+   * - E10
+     - An enabled bit set and cleared within one ``apb_clk`` period gives
+       ``irq`` one pulse of 10 ns or none, and ``irq`` falls and rises again
+       around ``rst_apb_n`` with a bit pending. Neither was stated, and a
+       controller can take an interrupt with no bit set.
+     - minor
+     - Both cases are stated, and a handler that finds no enabled bit set
+       returns.
+     - the ``interrupt`` run (clear against event, resets), and the
+       crossings check of the ECO's sign-off configuration, which requires
+       a flop at the source of the level, to be run in the release 1.1 run
+   * - E11
+     - The integration notes named no chain and no length for the 20 core
+       flops, while every shift grows from 1,447 to 1,467 cycles.
+     - minor
+     - The integration notes name chain 2 (1,467 flops) and chain 15
+       (101 flops) and the new shift length.
+     - the scan shift simulation of the ECO's routed netlist, to be run in
+       the release 1.1 run
+   * - E12
+     - The four-state reset simulation checks a fixed list of control
+       outputs without ``irq``. A synchronizer without reset would also
+       give a known ``irq`` there, because the level is already cleared.
+     - minor
+     - The ECO's testbench patch adds ``irq`` to the list, and the reset
+       cases of the ``interrupt`` run check that ``irq`` falls by the
+       stated edge.
+     - the four-state reset simulation with ``irq`` and the ``interrupt``
+       run (resets), to be run in the release 1.1 run

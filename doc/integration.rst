@@ -171,6 +171,11 @@ load every port with 5 fF.
      - 5.5 ns in and out
      - 5.5 ns in and out
      - 5.0 ns in and out, on ``scan_clk``
+   * - ``irq`` (release 1.1 on)
+     - ``apb_clk``
+     - 5.5 ns out
+     - 5.5 ns out
+     - 5.0 ns out, on ``scan_clk``
    * - ``scan_in*``, ``scan_out*``
      - none
      - at most 0.678 ns to the first flop of the chain or from its last
@@ -630,3 +635,74 @@ those of the mode's own constraints. The output delays are set so that each
 port keeps the required time of the mode's own constraints, because the
 timer credits an output with the clock path that it shares with the
 reference register.
+
+Release 1.1
+===========
+
+Release 1.1 adds the interrupt output ``irq``, so that software need not
+poll the counters to see an AXI4 error response or a dropped frame. Its
+registers are ``IRQ_STATUS`` at 0x00C and ``IRQ_ENABLE`` at 0x034, with one
+bit for each drop counter, one for ``AXI_ERRORS`` and one for the end of the
+initialization. The Atsugi-VRX interface specification specifies them in
+its section Interrupt. Release 1.1 is an engineering change on the routed
+database of release 1.0, as the Atsugi-VRX design specification states in
+its section Engineering change of release 1.1, so the outline, every other
+pin and the place of every released cell stay as in release 1.0.
+
+``irq`` is placed on a free track of the west edge among the APB pins, on
+M4 or M6. Its position comes from the DEF of the ECO, from which the pin
+list of release 1.1 can be generated as above. The block then has 1,629
+signal pins, 122 of them on the west edge.
+
+``irq`` is a level synchronous to ``apb_clk`` and comes from the second
+flop of a synchronizer. Its budget is given in Port budgets by mode. It is
+high while an enabled status bit is set, so the chip's interrupt controller
+takes it as a level, on ``apb_clk`` or through a synchronizer of its own.
+``irq`` changes only at ``apb_clk`` edges. It is unknown at power-up and
+keeps its value while ``apb_clk`` is stopped, during a reset too. In a core
+reset, and at power-up, it is low from the fourth ``apb_clk`` edge that the
+block receives in the reset, so the interrupt controller ignores ``irq``
+until ``apb_clk`` has run four cycles after a reset. ``irq`` is not constant
+in shift.
+
+An interrupt handler reads ``IRQ_STATUS``, writes the bits that it read
+back to ``IRQ_STATUS``, which clears them, and then reads the counters that
+those bits name. An event that comes before the clearing write is counted
+in the counter that the handler reads, and one that comes after it sets its
+bit again and raises ``irq`` again. The clearing write completes after
+``irq`` has fallen, so the handler can return at once. ``irq`` can pulse
+without leaving a bit set, as the Atsugi-VRX interface specification states
+in its section Latency of irq, and a handler that finds no enabled bit set
+returns. Software that waits for the initialization by interrupt sets bit 8
+of ``IRQ_ENABLE`` after the resets, in place of polling ``STATUS`` in step 2
+of Bring-up.
+
+The interrupt adds scan flops at the end of two chains. The 20 core flops
+go at the end of chain 2, which ends in the register block, and the two
+synchronizer flops at the end of chain 15 (apb).
+
+.. list-table:: Scan chains that release 1.1 lengthens
+   :header-rows: 1
+   :widths: 16 16 22 22 24
+
+   * - Chain
+     - Domain
+     - Flops, release 1.0
+     - Flops, release 1.1
+     - ``scan_out`` after the chain's length in cycles
+   * - 2
+     - core
+     - 1,447
+     - 1,467
+     - the inverse of ``scan_in``
+   * - 15
+     - apb
+     - 99
+     - 101
+     - the inverse of ``scan_in``
+
+Each chain gains an even number of flops and keeps its polarity. Chain 2
+is then the longest chain, so a shift of every chain takes 1,467 cycles in
+place of 1,447. The other chains are as in Scan. The lengths of release 1.1
+are planned, and the scan shift simulation of the ECO's routed netlist
+traces them.

@@ -173,6 +173,12 @@ Ports
      - apb
      - access end and error, high for one cycle, with ``apb_prdata`` valid
        in that cycle
+   * - ``irq``
+     - out
+     - 1
+     - apb
+     - interrupt, a level from a register, as Interrupt states (release 1.1
+       on)
    * - ``test_mode``
      - in
      - 1
@@ -581,6 +587,11 @@ except as stated in Resets and modes.
      - RO
      - ``[0]`` init_done, ``[1]`` idle, ``[2]`` cmd_busy, ``[3]``
        table_busy, ``[4]`` core_clk_sel as sampled in the core
+   * - 0x00C
+     - ``IRQ_STATUS``
+     - RW1C
+     - ``[8:0]`` events, each bit set by hardware and cleared by a write
+       of 1, as Interrupt states (release 1.1 on)
    * - 0x010
      - ``TABLE_ADDR``
      - RW
@@ -619,6 +630,11 @@ except as stated in Resets and modes.
      - WO
      - ``[6:0]`` flow, ``[9:8]`` op (1 write geometry and clear state, 2
        read context)
+   * - 0x034
+     - ``IRQ_ENABLE``
+     - RW
+     - ``[8:0]`` enable of the ``IRQ_STATUS`` bit of the same number
+       (release 1.1 on)
    * - 0x040 to 0x05C
      - ``CTX0`` to ``CTX7``
      - RO
@@ -662,8 +678,9 @@ except as stated in Resets and modes.
      - core cycles in which a writer waited for a free page, counted once
        for each waiting writer
 
-All registers reset to 0 on a core reset, except ``ID`` and ``STATUS``, and
-a reset of the APB domain alone changes no register. Counters are 32 bits,
+All registers reset to 0 on a core reset, except ``ID`` and ``STATUS``. A
+reset of the APB domain alone changes no register, except that a write of an
+access that it abandons may or may not take effect. Counters are 32 bits,
 wrap, and are not cleared by a read. An address with bits ``[1:0]`` other
 than 0 counts as not listed. A read of an address not listed, of an undefined
 bit or of a write-only register returns 0. A write to an address not listed
@@ -812,6 +829,15 @@ Concurrent requests
        frame has ended.
    * - A port enable cleared in mid-frame
      - The frame completes and the next is held off.
+   * - An event and a write of ``IRQ_STATUS`` in one core cycle
+     - A bit written 1 is cleared unless its event comes in that cycle, and
+       then the event wins and the bit stays set. A bit written 0 keeps its
+       value.
+   * - An event and a read of ``IRQ_STATUS`` in one core cycle
+     - As for a counter, the read returns the bits as they stand in the core
+       cycle in which the access executes. A bit that the event sets at the
+       end of that cycle reads 1 from the next read on. A read clears
+       nothing.
 
 The block is used with frames of at most 30 KiB of payload. Pages are held
 only by frames still arriving (at most one a port) and by jobs, which the
@@ -914,3 +940,151 @@ stopped until the PLL runs again or ``rst_core_n`` is asserted. The switch
 takes no reset and loses no frame. In lite, port 1 is left disabled, since
 the core cannot carry both ports at that clock. The block reaches functional
 use from shift only through a reset of all domains.
+
+Interrupt
+=========
+
+The port ``irq`` and the registers ``IRQ_STATUS`` and ``IRQ_ENABLE`` exist
+from release 1.1 on, and in release 1.0 their offsets read 0 like any
+address not listed.
+
+Each bit of ``IRQ_STATUS`` records one kind of event and stays set until
+software writes 1 to it. ``irq`` is high while any bit is 1 in both
+``IRQ_STATUS`` and ``IRQ_ENABLE``. Events set their bits whatever
+``IRQ_ENABLE`` holds, so enabling a bit that is already set raises ``irq``.
+Both registers have the layout below and reset to 0 on a core reset.
+
+.. list-table:: ``IRQ_STATUS`` and ``IRQ_ENABLE`` fields
+   :header-rows: 1
+   :widths: 8 18 74
+
+   * - Bit
+     - Field
+     - Set at the end of each core cycle in which
+   * - 0
+     - ``format_drop0``
+     - ``FORMAT_DROPS`` of port 0 increments
+   * - 1
+     - ``error_drop0``
+     - ``ERROR_DROPS`` of port 0 increments
+   * - 2
+     - ``length_drop0``
+     - ``LENGTH_DROPS`` of port 0 increments
+   * - 3
+     - ``format_drop1``
+     - ``FORMAT_DROPS`` of port 1 increments
+   * - 4
+     - ``error_drop1``
+     - ``ERROR_DROPS`` of port 1 increments
+   * - 5
+     - ``length_drop1``
+     - ``LENGTH_DROPS`` of port 1 increments
+   * - 6
+     - ``noflow_drop``
+     - ``NOFLOW_DROPS`` increments
+   * - 7
+     - ``axi_error``
+     - ``AXI_ERRORS`` increments, by one or more error responses
+   * - 8
+     - ``init_done``
+     - ``STATUS.init_done`` is 1 for the first time after a core reset
+
+The bits follow the order of their counters in the register map. Bits 0 to
+7 are set at the core clock edge at which their counter takes the new value,
+so each is set whenever its counter counts, also around resets, and at no
+other time. Bit 8 is set once after each core reset.
+
+Latency of irq
+--------------
+
+``irq`` is synchronous to ``apb_clk``. A core register holds the level, the
+OR over the bits that are 1 in both registers, and a two-flop synchronizer
+on ``apb_clk`` carries it to ``irq``, which is the output of the second
+flop. The level follows the registers at the next core clock edge, and
+``irq`` follows the level at the second or third ``apb_clk`` edge after
+that edge. Counted from the core clock edge at which an event sets its bit,
+``irq`` therefore rises after more than one core clock period plus 10 ns
+and at most one period plus 30 ns, which is 30.68 ns in full and 31.25 ns
+in lite. The same latency holds from the core clock edge at which a write
+to ``IRQ_ENABLE`` enables a bit that is set, and, for the fall of ``irq``,
+from the edge at which a write to either register leaves no bit set in
+both. A write takes effect in the core cycle in which the access executes.
+
+An error response sets ``axi_error`` at the fifth or sixth core clock edge
+after the ``fab_clk`` edge of its B handshake, because its count crosses
+into the core through a Gray-coded synchronizer. ``irq`` then rises at most
+seven core clock periods plus 30 ns after that edge, which is 34.75 ns in
+full and 38.69 ns in lite.
+
+A write that leaves no bit set in both registers completes after ``irq``
+has fallen. ``irq`` is low by the ``apb_clk`` cycle in which ``PREADY`` of
+that write is high, unless an event has set an enabled bit again meanwhile,
+because the acknowledge of the write crosses back through a synchronizer of
+its own and a further register, and the level falls one core clock period
+after the write. An interrupt handler that clears its bits and returns
+therefore does not see the interrupt it has served.
+
+An enabled bit that is set and cleared again within one ``apb_clk`` period
+gives ``irq`` either a pulse of one ``apb_clk`` period or none, depending on
+where the ``apb_clk`` edges fall. An interrupt controller that takes ``irq``
+as a level can then see an interrupt while no enabled bit is set, and a
+handler that finds none set returns. ``irq`` also falls and rises again
+around a reset of the APB domain while an enabled bit stays set, as Resets
+and irq states.
+
+The figures count clock edges at the registers, as a simulation without
+cell delays gives them. They leave out the insertion delay of the clock
+trees, wire delay, and the output delay from the second flop of the
+synchronizer to the pin, which the port budget of ``irq`` bounds at 4.2 ns
+in full and lite. They hold with ``apb_clk`` at its nominal period and the
+core clock running. During a core clock switch the level waits for the next
+core clock edge.
+
+Resets and irq
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset alone
+     - Effect on ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``irq``
+   * - ``rst_core_n``
+     - Both registers and the level are cleared, as all registers are.
+       ``irq`` is low from the third or fourth ``apb_clk`` edge after
+       ``rst_core_n`` falls, and it stays low after the reset because
+       ``IRQ_ENABLE`` is 0. Frames dropped uncounted and responses taken
+       during the reset set no bit. When the initialization ends,
+       ``init_done`` sets its bit, and ``irq`` rises once software enables
+       that bit.
+   * - ``rst_apb_n``
+     - Neither register is cleared, and events go on setting their bits. A
+       write of an access that the reset abandons may or may not take
+       effect, as Resets and modes states. ``irq`` is low from the fourth or
+       fifth ``apb_clk`` edge after ``rst_apb_n`` falls until the APB
+       crossing runs again after the reset, and then follows the level, so
+       a pending interrupt falls and rises again around the reset.
+   * - ``rst_mac_n``
+     - Neither register is cleared, and ``irq`` follows the level. A frame
+       that a parser has begun is counted under its verdict, as Resets and
+       modes states, and sets the bit of that counter. Beats discarded from
+       an ingest FIFO set none.
+   * - ``rst_fab_n``
+     - Neither register is cleared, and ``irq`` follows the level.
+       ``axi_bready`` falls on the third or fourth ``fab_clk`` edge after
+       ``rst_fab_n`` falls. A response sets ``axi_error`` when
+       ``AXI_ERRORS`` counts it, around a fab reset as at any other time.
+
+``irq`` is low while the APB crossing holds, which is during a reset of the
+APB or core domain and until the crossing runs again after it, from the
+``apb_clk`` edge that the table gives. It then shows the level two
+``apb_clk`` edges after the hold ends, before the first access after the
+reset completes.
+
+``irq`` changes only at ``apb_clk`` edges. It is unknown at power-up, and it
+keeps its value while ``apb_clk`` is stopped, during a reset too. At
+power-up, with all resets asserted, and in a core reset, ``irq`` is low from
+the fourth ``apb_clk`` edge that the block receives in the reset at the
+latest, also where ``apb_clk`` starts only during the reset. In shift,
+``irq`` follows the second flop of its synchronizer, which is a scan flop,
+and is not constant.

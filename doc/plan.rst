@@ -516,6 +516,10 @@ acknowledgement, both through two-flop synchronizers.
    * - core control
      - in
      - ``clock``, ``reset_root``, ``test_mode``, ``core_reset_root_async``
+   * - interrupt (release 1.1 on)
+     - out
+     - ``irq`` (``apb_clock``), as Engineering change of release 1.1
+       states
 
 Clocks, reset synchronizers and crossing resets
 -----------------------------------------------
@@ -1263,3 +1267,192 @@ accepted value, and three lanes still carry both ports at line rate (see
 Throughput). The workload run of the testbench measures 100% of line rate and
 4.00 core cycles a header record at both three and four lanes (run 23 and
 the runs before it).
+
+Engineering change of release 1.1
+=================================
+
+Release 1.1 adds the interrupt that the interface specification states in
+its section Interrupt: the output ``irq`` and the registers ``IRQ_STATUS``
+(0x00C) and ``IRQ_ENABLE`` (0x034). Release 1.0 (commit b92a5f8) stays as
+released, and its RTL, constraints and scripts are not changed, so that
+make rebuilds its database. Release 1.1 is a functional change on that
+routed database. The changes to the RTL, the constraints and the testbench
+are patches in ``eco/``, which make applies to a copy. A scripted ECO stage
+works on the released database, and the ECO has a sign-off configuration of
+its own.
+
+Interrupt logic
+---------------
+
+The interrupt lives in ``vrx_regs``, which already takes every event, and
+``vrx_top`` passes ``irq`` to its new port. It adds 20 flops on the core
+clock and two on ``apb_clk``.
+
+.. list-table:: New registers of ``vrx_regs``
+   :header-rows: 1
+   :widths: 24 7 19 50
+
+   * - Register
+     - Flops
+     - Clock
+     - Next state
+   * - ``interrupt_status[8:0]``
+     - 9
+     - ``clock``, ungated
+     - bit *i* is 1 when event *i* comes in the cycle, else 0 when an
+       ``IRQ_STATUS`` write executes with bit *i* of its data 1, else
+       unchanged
+   * - ``interrupt_enable[8:0]``
+     - 9
+     - the register bank's gated clock
+     - loaded by an ``IRQ_ENABLE`` write, like the other written registers
+   * - ``init_done_previous``
+     - 1
+     - ``clock``, ungated
+     - ``init_done``
+   * - ``interrupt_level``
+     - 1
+     - ``clock``, ungated
+     - OR over the bits of ``interrupt_status & interrupt_enable``
+   * - ``u_interrupt_sync`` (``vrx_sync``)
+     - 2
+     - ``apb_clock``
+     - ``interrupt_level`` through two stages, the second driving ``irq``,
+       with ``apb_hold`` as its reset
+
+Events 0 to 8 are, in bit order, ``ev_format_drop[0]``,
+``ev_error_drop[0]``, ``ev_length_drop[0]``, ``ev_format_drop[1]``,
+``ev_error_drop[1]``, ``ev_length_drop[1]``, ``ev_noflow``,
+``ev_axi_errors`` other than 0, and ``init_done`` while
+``init_done_previous`` is 0. The first eight are the strobes that
+increment the counters in the same cycle, so each bit is set at the edge at
+which its counter takes the new value. ``interrupt_status``,
+``init_done_previous`` and ``interrupt_level`` run on the ungated core
+clock, because events come in any cycle while the clock gate of the
+register bank opens only around an access. An ``IRQ_STATUS`` or
+``IRQ_ENABLE`` write executes in the cycle in which its access loads the
+response and toggles the acknowledge. The read data multiplexer returns
+``interrupt_status`` at 0x00C and ``interrupt_enable`` at 0x034, with bits
+``[31:9]`` 0. Every core flop of the interrupt is cleared from the unit's
+reset stage, like every register of the unit.
+
+The synchronizer is reset by ``apb_hold``, the hold of the APB side of the
+register crossing, and not by the APB reset stage alone. The core reset
+stops the core clock, so ``interrupt_level`` keeps its value, or its unknown
+value after power-up, until the clock restarts. The hold rises two or three
+``apb_clk`` edges after the core reset is asserted, through the synchronized
+partner reset, and also covers the APB reset, so ``irq`` is low whenever the
+registers cannot be reached and ``apb_clk`` runs. The synchronizer changes
+only at ``apb_clk`` edges, so ``irq`` is unknown at power-up and keeps its
+value while ``apb_clk`` is stopped, until ``apb_clk`` has run the edges that
+the interface specification gives in its section Resets and irq.
+
+Netlist
+-------
+
+The RTL frozen at commit c9d167e is copied, the patches in ``eco/`` are
+applied to the copy, and the copy is synthesized with the release's
+synthesis script and settings. The patched mode constraints give ``irq``
+the output budget of the APB pins in full and lite and the tester's 5.0 ns
+on ``scan_clk`` in shift, because the released constraints select the APB
+ports by the name ``apb_p*``. The crossing from ``interrupt_level`` into
+its synchronizer falls under the released bound between ``core_clk`` and
+``apb_clk``.
+
+ECO stage
+---------
+
+The ECO stage starts from release 1.0's final database and removes its
+fillers. The router's netlist update then decides which logic changes.
+Registers, macros and ports are paired by name. At every register input,
+macro input and output port of the released layout, the update compares the
+signal with the signal at the same input in the new netlist, and a solver
+proves the equal ones. Only the inputs whose signal differs get new gates,
+and logic that is unchanged keeps its cells and their places. Gates left
+without loads are removed. A trial run of the update on the new netlist
+before scan insertion, which is not the release, gave 22 new registers, one
+new port, 121 new cells and 16 removed cells, and 8 signals were mended by
+a few gates each.
+
+Only the new and resized cells are placed, in free sites near the register
+block at the west end, and every other cell is locked. Each new flop is
+connected to an existing leaf net of its own clock, and its scan enable pin
+to an existing leaf net of the scan enable tree. For each new flop the stage
+takes, among the released leaf nets of that clock (or scan enable) within
+20 um of the flop, the one with the fewest released sinks, and it gives a
+leaf at most two new flops. ``interrupt_status``, ``init_done_previous``
+and ``interrupt_level`` go on leaves of the ungated core clock, the enable
+flops on leaves of the register bank's clock gate, and the synchronizer on
+leaves of ``apb_clk``. Where no leaf within 20 um has room, the flop goes on
+the nearest leaf of its clock, and the stage's log names the leaf and its
+distance. The stage never builds or rebalances a tree.
+
+Each new sink still adds load to its leaf and can make the leaf later, and
+``core_clk`` insertion has only 2.8 ps left against the specification's
+380 ps with the sign-off parasitics (timing report of run 31). The clock
+report of the ECO's layout, on the sign-off parasitics, therefore judges
+``core_clk`` and ``fab_clk`` insertion and skew against the specification's
+380 and 60 ps, and a miss stands in ``signoff/pending`` with its figure.
+
+The new flops are scan flops, each stitched at the end of an existing chain
+of its own domain. The 20 core flops go at the end of chain 2, whose
+released last flop lies in the register block (x 138 um in the release
+layout), and the chain then holds 1,467 flops. The two synchronizer flops go at
+the end of chain 15 (apb), first stage before second, so that the chain
+does not end on a first stage, and chain 15 then holds 101 flops. The scan
+shift simulation of the ECO's routed netlist shifts through them.
+
+The pin ``irq`` is placed on a free track on the west edge among the APB
+pins, on M4 or M6 like the other pins of that edge, and is driven through an
+output buffer like every other output.
+
+Timing repair is limited to the new and changed nets, at the slow and fast
+corners in every mode. Global routing then runs incrementally, and the wires
+of every net whose pins changed are removed. The fillers are placed back
+before the last detailed routing, as in the release's change stage, so that
+the router draws its wires clear of the decap cells' metal. Incremental
+detailed routing then routes the changed nets again. The stage writes the
+ECO's own final database, DEF and GDS. No placement, clock tree or routing
+of the whole design is run again.
+
+The testbench patch of the ECO adds ``irq`` to the control outputs that the
+four-state reset simulation requires to be known after reset.
+
+Sign-off configuration
+----------------------
+
+The sign-off configuration of the ECO includes the same locked limits and
+judges the ECO's layout against the patched RTL and the new netlist.
+Its ``[frozen]`` table starts from release 1.0's final DEF and freezes the
+outline, the other pins, the placement of every released cell and the
+clock tree. Its exceptions are planned as follows, each listed with its
+reason.
+
+.. list-table:: Planned exceptions of the ``[frozen]`` table
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Difference from release 1.0
+     - Reason
+   * - the port ``irq``, its pin and its output buffer
+     - the new output
+   * - new cells: the registers, the gates of the netlist update and the
+       buffers of the repair
+     - the interrupt logic and its timing
+   * - removed cells
+     - logic that the netlist update replaces or leaves without loads
+   * - resized cells
+     - timing repair of the new and changed nets
+   * - the fillers
+     - removed at the start of the stage and placed again before its last
+       detailed routing, so that their set changes
+   * - nets routed again
+     - nets whose pins changed, and nets that the router moves beside them
+   * - new sinks of existing clock and scan enable leaves
+     - the new flops, on the leaves that the stage chose
+
+``irq`` gets a port budget of its own with the APB figures, 5.5 ns out on
+``apb_clk`` in full and lite, because the locked budget names the APB
+ports ``apb_p*``, and 5.0 ns out on ``scan_clk`` in shift like the other
+data ports. ``interrupt_level`` is listed as a crossing into its
+synchronizer.

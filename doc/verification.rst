@@ -633,6 +633,42 @@ paths, so no clock-path slew script is needed. The sign-off command's
 electrical check reads the libraries' slew limits at every pin.
 ``make signoff`` runs the sign-off command and then all of these.
 
+Release 1.1 checks
+==================
+
+The interrupt of release 1.1 is checked on the copy of the RTL that the
+patches in ``eco/`` change, with the patched testbench, and on the ECO's
+layout. None of these checks has run yet. They are to be run in the release
+1.1 run, and the Atsugi-VRX design review, section Release 1.1 change, names
+the findings that each covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Check
+     - Judges
+   * - ``interrupt`` run of the ECO's testbench
+     - the events, each setting its bit, a clearing write against an event
+       in each cycle around the write's execution, the enable, reads of both
+       registers, the window in which ``irq`` follows, and each reset alone
+       and together
+   * - four-state reset simulation
+     - ``irq`` among the control outputs that must be known after reset
+   * - the ECO's clock report on the sign-off parasitics
+     - insertion (380 ps) and skew (60 ps) of ``core_clk`` and ``fab_clk``
+   * - the ECO's sign-off configuration
+     - among all its checks, the electrical check (the output buffer of
+       ``irq``), the frozen check against release 1.0's final DEF, and the
+       crossings check (the level into its synchronizer)
+   * - scan shift simulation of the ECO's routed netlist
+     - every chain, with chain 2 at 1,467 flops and chain 15 at 101
+
+The ``interrupt`` run must be seen to fail on three faulty copies of the
+patched RTL, one fault each: an event that sets no bit, a clearing write
+that has no effect although no event meets it, and ``irq`` high while the
+enable of the set bit is low.
+
 Running
 =======
 
