@@ -1,0 +1,111 @@
+{
+  "top": "vrx_top",
+  "files": [
+    "build/vrx_eco/source/rtl/*.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_pll_clk",
+      "period_ns": 0.678,
+      "target_ns": 0.678
+    },
+    {
+      "port": "serdes_clk",
+      "period_ns": 1.2412,
+      "target_ns": 1.2412
+    },
+    {
+      "port": "mac_clk",
+      "period_ns": 3.103,
+      "target_ns": 3.103
+    },
+    {
+      "port": "fab_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_mac_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_fab_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_apb_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "vrx_tb",
+    "files": [
+      "build/vrx_eco/source/tb/vrx_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=lite",
+      "+test=errors",
+      "+test=flows128",
+      "+test=geometry",
+      "+test=axi_stress",
+      "+test=pool_exhaust",
+      "+test=reset_traffic",
+      "+test=reset_idle",
+      "+test=reset_min",
+      "+test=mode_switch",
+      "+test=random",
+      "+test=interrupt"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/vrx_model.py",
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeregfile_128x64",
+    "fakeram_256x64",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "build/vrx_eco/source/constraints/vrx_flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_line_rate_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
