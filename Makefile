@@ -313,9 +313,84 @@ early: $(RESULTS)/3_place.odb
 	  EARLY_ODB=$(abspath $(RESULTS)/3_place.odb) EARLY_DEF=$(abspath $(EARLY_DEF))
 	signoff run signoff/$(DESIGN).toml --early $(EARLY_DEF) --out $(EARLY_OUT)
 
+# engineering change of release 1.1 on the released layout: the frozen RTL, testbench and constraints
+# are copied with the patches in eco/ applied, synthesized, and brought into a copy of the released
+# final database
+ECO_BUILD_DIR ?= build/vrx_eco
+ECO_SOURCE = $(ECO_BUILD_DIR)/source
+ECO_SYNTH_DIR = $(ECO_BUILD_DIR)/synth
+ECO_FLOW_DIR = $(ECO_BUILD_DIR)/flow
+ECO_RESULTS = $(ECO_FLOW_DIR)/results/asap7/$(DESIGN)/base
+ECO_LOGS = $(ECO_FLOW_DIR)/logs/asap7/$(DESIGN)/base
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+
+# the released layout is the one that the flow builds in the default build folder
+RELEASED_RESULTS = build/$(DESIGN)/flow/results/asap7/$(DESIGN)/base
+
+# new flops go to the end of a chain of their own domain that ends in the register block
+ECO_CHAINS = --chain 'u_regs.u_interrupt_sync.*=15' --chain 'u_regs.*=2'
+
+ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  FLOW_HOME=$(FLOW_HOME) \
+  WORK_HOME=$(abspath $(ECO_FLOW_DIR)) \
+  SYNTH_NETLIST_FILES=$(abspath $(ECO_SYNTH_DIR)/vrx_scan.v) \
+  SDC_FILE=$(abspath $(FLOW_SDC_FILE)) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  ECO_SDC_DIR=$(abspath $(ECO_SOURCE))/constraints
+
+.PHONY: eco-source eco-synth eco-route eco-final eco-frozen
+
+eco-source: $(ECO_SOURCE)/applied
+
+eco-synth: $(ECO_SYNTH_DIR)/vrx_scan.v
+
+eco-route: $(ECO_RESULTS)/5_route.odb
+
+eco-final: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_SOURCE)/applied: $(ECO_PATCHES) $(RTL_FILES) $(wildcard rtl/models/*.v tb/* constraints/*.sdc)
+	test -n "$(ECO_PATCHES)" || { echo "eco: no patches in eco/"; exit 1; }
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb constraints $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do \
+	  echo "eco: $$patch"; \
+	  patch -p1 --no-backup-if-mismatch -s -d $(ECO_SOURCE) < $$patch || exit 1; \
+	done
+	touch $@
+
+# the released layout's scan chains on the new netlist
+$(ECO_SYNTH_DIR)/vrx_scan.v: $(ECO_SYNTH_DIR)/vrx.v $(RELEASED_RESULTS)/6_final.gds flow/eco_netlist.py
+	python3 flow/eco_netlist.py $(RELEASED_RESULTS)/6_final.v $(ECO_SYNTH_DIR)/vrx.v $(ECO_CHAINS) -o $@
+
+# the change on a copy of the released final database: the netlist update, new cells placed with
+# every released cell locked, repair of the changed nets, incremental routing and fill
+$(ECO_RESULTS)/5_route.odb: $(ECO_SYNTH_DIR)/vrx_scan.v $(RELEASED_RESULTS)/6_final.gds $(ECO_CHANGE_TCL) \
+  flow/eco_leaves.tcl flow/eco_pin.tcl flow/eco_modes.tcl
+	mkdir -p $(ECO_RESULTS)
+	cp $(RELEASED_RESULTS)/6_final.odb $(ECO_RESULTS)/5_4_released.odb
+	cp $(RELEASED_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_4_released.sdc
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/$(ECO_CHANGE_TCL) RUN_LOG_NAME_STEM=5_5_eco_change \
+	  ECO_NETLIST=$(abspath $(ECO_SYNTH_DIR)/vrx_scan.v) ECO_HOOKS_DIR=$(CURDIR)/flow
+	grep '^eco:' $(ECO_LOGS)/5_5_eco_change.log
+	cp $(ECO_RESULTS)/5_5_eco_change.odb $@
+	cp $(ECO_RESULTS)/5_4_released.sdc $(ECO_RESULTS)/5_route.sdc
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb $(FINAL_HOOKS)
+	$(ECO_FLOW) do-finish
+	$(ECO_FLOW) do-gds
+	test -s $(ECO_RESULTS)/6_final.def
+
+# the expected differences from the released layout, for the change's sign-off configuration, written
+# again after every change of the patches or the stage
+eco-frozen: $(ECO_RESULTS)/6_final.gds
+	python3 flow/eco_frozen.py $(RELEASED_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def -o signoff/$(DESIGN)_eco_frozen.toml
+
 # the project's own simulations and the equivalence check
 include tools/checks.mk
 include tools/equiv.mk
+include tools/eco.mk
 include formal/formal.mk
 
 # share of SLVT cells in the final layout
@@ -354,17 +429,24 @@ ci: $(CI_STEPS)
 # then the project's own checks of the layout and the simulations; each step runs whatever the others
 # gave, and the target fails if any did
 # RELEASE=1 applies the sign-off command's release bars, under which nothing may be open
-SIGNOFF_OUT = build/signoff/$(DESIGN)
+# ECO=1 signs off release 1.1, the engineering change built on the released layout, with its own
+# configuration, and runs the own checks on the change's build and patched sources
+ECO ?= 0
+SIGNOFF_NAME = $(if $(filter 1,$(ECO)),$(DESIGN)_eco,$(DESIGN))
+SIGNOFF_OUT = build/signoff/$(if $(filter 1,$(ECO)),$(DESIGN)-eco,$(DESIGN))
+SIGNOFF_RESULTS = $(if $(filter 1,$(ECO)),$(ECO_RESULTS),$(RESULTS))
+SIGNOFF_STEP_VARS = $(if $(filter 1,$(ECO)),BUILD_DIR=$(ECO_BUILD_DIR) SIM_SOURCE=$(ECO_SOURCE))
 RELEASE ?= 0
 SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release)
 SIGNOFF_STEPS = check-targets clock-report slvt-share sim-checks scan-shift pool-idle-netlist
 
-signoff: $(RESULTS)/6_final.gds
+signoff: $(SIGNOFF_RESULTS)/6_final.gds
 	status=0; \
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(SIGNOFF_NAME).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) || status=1; \
 	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step CHECK_ODB=$(abspath $(RESULTS)/5_route.odb) \
-	    CLOCK_REPORT_ODB=$(abspath $(RESULTS)/6_final.odb) || { echo "signoff: $$step failed"; status=1; }; \
+	  $(MAKE) --no-print-directory $$step $(SIGNOFF_STEP_VARS) SIGNOFF_RUN=$(SIGNOFF_OUT) \
+	    CHECK_ODB=$(abspath $(SIGNOFF_RESULTS)/5_route.odb) CLOCK_REPORT_ODB=$(abspath $(SIGNOFF_RESULTS)/6_final.odb) \
+	    || { echo "signoff: $$step failed"; status=1; }; \
 	done; \
 	exit $$status
 
