@@ -3,8 +3,11 @@
 POPPY ?= poppy
 SIM_THREADS ?= 4
 CHECK_DIR = $(BUILD_DIR)/checks
-SIM_CELLS = tb/asap7_cells.v
-SIM_RTL = $(SIM_CELLS) $(wildcard rtl/models/*.v) $(RTL_FILES)
+# the sources of the simulations: the project's, or a patched copy of them
+SIM_SOURCE ?= .
+SIM_TB = $(SIM_SOURCE)/tb
+SIM_CELLS = $(SIM_TB)/asap7_cells.v
+SIM_RTL = $(SIM_CELLS) $(wildcard $(SIM_SOURCE)/rtl/models/*.v) $(if $(filter .,$(SIM_SOURCE)),$(RTL_FILES),$(wildcard $(SIM_SOURCE)/rtl/*.v))
 
 .PHONY: xcheck mode-switch pool-idle bench-case sim-checks
 
@@ -13,7 +16,7 @@ sim-checks: xcheck mode-switch pool-idle
 # four-state reset simulation: no control output unknown after reset
 xcheck:
 	mkdir -p $(CHECK_DIR)
-	$(POPPY) sim --top vrx_reset_xcheck_tb --threads $(SIM_THREADS) $(SIM_RTL) tb/vrx_reset_xcheck_tb.sv \
+	$(POPPY) sim --top vrx_reset_xcheck_tb --threads $(SIM_THREADS) $(SIM_RTL) $(SIM_TB)/vrx_reset_xcheck_tb.sv \
 	  > $(CHECK_DIR)/xcheck.log 2>&1 || { tail -20 $(CHECK_DIR)/xcheck.log; exit 1; }
 	grep -m 5 'XCHECK' $(CHECK_DIR)/xcheck.log
 	grep -qx 'XCHECK PASS' $(CHECK_DIR)/xcheck.log
@@ -21,7 +24,7 @@ xcheck:
 # full to lite to full with ingest paused, judged at the core clock mux output
 mode-switch:
 	mkdir -p $(CHECK_DIR)
-	$(POPPY) sim --top vrx_tb --threads $(SIM_THREADS) $(SIM_RTL) tb/vrx_tb.sv tb/vrx_clock_monitor.sv \
+	$(POPPY) sim --top vrx_tb --threads $(SIM_THREADS) $(SIM_RTL) $(SIM_TB)/vrx_tb.sv $(SIM_TB)/vrx_clock_monitor.sv \
 	  +test=mode_switch +period_ns=0.678 > $(CHECK_DIR)/mode_switch.log 2>&1 || { tail -20 $(CHECK_DIR)/mode_switch.log; exit 1; }
 	grep -E '^(BENCH|CLOCK)' $(CHECK_DIR)/mode_switch.log
 	grep -qx 'BENCH PASS' $(CHECK_DIR)/mode_switch.log
@@ -33,7 +36,7 @@ BENCH_ARGS ?=
 
 bench-case:
 	mkdir -p $(CHECK_DIR)
-	$(POPPY) sim --top vrx_tb --threads $(SIM_THREADS) $(SIM_RTL) tb/vrx_tb.sv \
+	$(POPPY) sim --top vrx_tb --threads $(SIM_THREADS) $(SIM_RTL) $(SIM_TB)/vrx_tb.sv \
 	  +test=$(CASE) +period_ns=0.678 $(BENCH_ARGS) > $(CHECK_DIR)/bench_$(CASE).log 2>&1 || { tail -20 $(CHECK_DIR)/bench_$(CASE).log; exit 1; }
 	grep -E '^(test |FIGURE|LATENCY|ERROR|BENCH)' $(CHECK_DIR)/bench_$(CASE).log
 	test "$$(tail -n 1 $(CHECK_DIR)/bench_$(CASE).log)" = 'BENCH PASS'
@@ -49,7 +52,7 @@ pool-idle:
 	for name in $(POOL_CASES); do \
 	  log=$(CHECK_DIR)/pool_idle.$$name.log; \
 	  echo "pool-idle: $$name"; \
-	  $(POPPY) sim --top vrx_tb --threads $(SIM_THREADS) $(SIM_RTL) tb/vrx_tb.sv tb/vrx_pool_monitor.sv \
+	  $(POPPY) sim --top vrx_tb --threads $(SIM_THREADS) $(SIM_RTL) $(SIM_TB)/vrx_tb.sv $(SIM_TB)/vrx_pool_monitor.sv \
 	    +test=$$name +period_ns=0.678 > $$log 2>&1 || { tail -20 $$log; status=1; }; \
 	  grep -E '^(BENCH|POOL)' $$log; \
 	  grep -qx 'BENCH PASS' $$log && grep -q '^POOL PASS' $$log || { echo "pool-idle: $$name failed"; status=1; }; \
@@ -72,14 +75,14 @@ scan-shift:
 	mkdir -p $(CHECK_DIR)
 	rm -rf $(SCAN_CELL_DIR)
 	mkdir -p $(SCAN_CELL_DIR)
-	python3 tb/scan_chains.py $(SCAN_NETLIST) --header $(CHECK_DIR)/scan_chains.svh --list $(CHECK_DIR)/scan_chains.list
+	python3 $(SIM_TB)/scan_chains.py $(SCAN_NETLIST) --header $(CHECK_DIR)/scan_chains.svh --list $(CHECK_DIR)/scan_chains.list
 	for model in $(SCAN_KIT_MODELS); do \
 	  for flavour in R L SL; do \
 	    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$model > $(SCAN_CELL_DIR)/$$flavour.$$(basename $$model) || exit 1; \
 	  done; \
 	done
 	$(POPPY) sim --top vrx_scan_tb --threads $(SIM_THREADS) -nospecify +incdir+$(CHECK_DIR) \
-	  $(SCAN_CELL_DIR)/*.v $(wildcard rtl/models/*.v) $(SCAN_NETLIST) tb/vrx_scan_tb.sv +seed=$(SCAN_SEED) \
+	  $(SCAN_CELL_DIR)/*.v $(wildcard $(SIM_SOURCE)/rtl/models/*.v) $(SCAN_NETLIST) $(SIM_TB)/vrx_scan_tb.sv +seed=$(SCAN_SEED) \
 	  > $(CHECK_DIR)/scan_shift.log 2>&1 || { tail -30 $(CHECK_DIR)/scan_shift.log; exit 1; }
 	grep '^SCAN' $(CHECK_DIR)/scan_shift.log
 	grep -qx 'SCAN PASS' $(CHECK_DIR)/scan_shift.log
@@ -100,7 +103,7 @@ pool-idle-netlist:
 	mkdir -p $(CHECK_DIR)
 	rm -rf $(POOL_CELL_DIR)
 	mkdir -p $(POOL_CELL_DIR)
-	python3 tb/pool_monitor_bind.py $(POOL_NETLIST) --out $(CHECK_DIR)/pool_bind.sv
+	python3 $(SIM_TB)/pool_monitor_bind.py $(POOL_NETLIST) --out $(CHECK_DIR)/pool_bind.sv
 	for model in $(SCAN_KIT_MODELS); do \
 	  for flavour in R L SL; do \
 	    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$model > $(POOL_CELL_DIR)/$$flavour.$$(basename $$model) || exit 1; \
@@ -108,8 +111,8 @@ pool-idle-netlist:
 	done
 	for name in $(POOL_NETLIST_CASES); do \
 	  $(POPPY) sim --top vrx_tb --threads 1 -nospecify --two-state=random:$(POOL_SEED) --two-state-module vrx_top \
-	    +define+VRX_POOL_NETLIST $(POOL_CELL_DIR)/*.v $(wildcard rtl/models/*.v) $(POOL_NETLIST) \
-	    tb/vrx_tb.sv tb/vrx_pool_monitor.sv $(CHECK_DIR)/pool_bind.sv \
+	    +define+VRX_POOL_NETLIST $(POOL_CELL_DIR)/*.v $(wildcard $(SIM_SOURCE)/rtl/models/*.v) $(POOL_NETLIST) \
+	    $(SIM_TB)/vrx_tb.sv $(SIM_TB)/vrx_pool_monitor.sv $(CHECK_DIR)/pool_bind.sv \
 	    +test=$$name +period_ns=0.678 > $(CHECK_DIR)/pool_netlist.$$name.log 2>&1 & \
 	done; \
 	wait
