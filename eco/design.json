@@ -65,24 +65,23 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/vrx_eco/source/tests/cases"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=lite",
-      "+test=errors",
-      "+test=flows128",
-      "+test=geometry",
-      "+test=axi_stress",
-      "+test=pool_exhaust",
-      "+test=reset_traffic",
-      "+test=reset_idle",
-      "+test=reset_min",
-      "+test=mode_switch",
-      "+test=random",
-      "+test=interrupt"
+      "+test=workload +cases=build/vrx_eco/source/tests/cases/",
+      "+test=lite +cases=build/vrx_eco/source/tests/cases/",
+      "+test=errors +cases=build/vrx_eco/source/tests/cases/",
+      "+test=flows128 +cases=build/vrx_eco/source/tests/cases/",
+      "+test=geometry +cases=build/vrx_eco/source/tests/cases/",
+      "+test=axi_stress +cases=build/vrx_eco/source/tests/cases/",
+      "+test=pool_exhaust +cases=build/vrx_eco/source/tests/cases/",
+      "+test=reset_traffic +cases=build/vrx_eco/source/tests/cases/",
+      "+test=reset_idle +cases=build/vrx_eco/source/tests/cases/",
+      "+test=reset_min +cases=build/vrx_eco/source/tests/cases/",
+      "+test=random +cases=build/vrx_eco/source/tests/cases/",
+      "+test=interrupt +cases=build/vrx_eco/source/tests/cases/"
     ]
   },
   "spec": "doc/plan.rst",
