@@ -313,9 +313,9 @@ early: $(RESULTS)/3_place.odb
 	  EARLY_ODB=$(abspath $(RESULTS)/3_place.odb) EARLY_DEF=$(abspath $(EARLY_DEF))
 	signoff run signoff/$(DESIGN).toml --early $(EARLY_DEF) --out $(EARLY_OUT)
 
-# engineering change of release 1.1 on the released layout: the frozen RTL, testbench and constraints
-# are copied with the patches in eco/ applied, synthesized, and brought into a copy of the released
-# final database
+# engineering change of release 1.1 on the released layout: the frozen RTL, testbench, constraints and
+# vector generator are copied with the patches in eco/ applied, the vectors are written again, and the
+# copy is synthesized and brought into a copy of the released final database
 ECO_BUILD_DIR ?= build/vrx_eco
 ECO_SOURCE = $(ECO_BUILD_DIR)/source
 ECO_SYNTH_DIR = $(ECO_BUILD_DIR)/synth
@@ -349,15 +349,18 @@ eco-route: $(ECO_RESULTS)/5_route.odb
 
 eco-final: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_SOURCE)/applied: $(ECO_PATCHES) $(RTL_FILES) $(wildcard rtl/models/*.v tb/* constraints/*.sdc)
+$(ECO_SOURCE)/applied: $(ECO_PATCHES) $(RTL_FILES) $(wildcard rtl/models/*.v tb/* constraints/*.sdc model/*.py)
 	test -n "$(ECO_PATCHES)" || { echo "eco: no patches in eco/"; exit 1; }
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb constraints $(ECO_SOURCE)/
+	mkdir -p $(ECO_SOURCE)/tests
+	cp -r rtl tb constraints model $(ECO_SOURCE)/
+	cp -r tests/cases $(ECO_SOURCE)/tests/
 	for patch in $(ECO_PATCHES); do \
 	  echo "eco: $$patch"; \
 	  patch -p1 --no-backup-if-mismatch -s -d $(ECO_SOURCE) < $$patch || exit 1; \
 	done
+	cd $(ECO_SOURCE) && python3 model/gen_cases.py --out tests/cases > /dev/null
 	touch $@
 
 # the released layout's scan chains on the new netlist
@@ -438,7 +441,12 @@ SIGNOFF_RESULTS = $(if $(filter 1,$(ECO)),$(ECO_RESULTS),$(RESULTS))
 SIGNOFF_STEP_VARS = $(if $(filter 1,$(ECO)),BUILD_DIR=$(ECO_BUILD_DIR) SIM_SOURCE=$(ECO_SOURCE))
 RELEASE ?= 0
 SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release)
-SIGNOFF_STEPS = check-targets clock-report slvt-share sim-checks scan-shift pool-idle-netlist
+SIGNOFF_STEPS = check-targets clock-report slvt-share sim-checks xcheck-crossing scan-shift xcheck-netlist \
+  pool-idle-netlist
+
+# an own step that fails stays open where signoff/pending lists it as LEVEL/STEP, but not under the
+# release bars
+SIGNOFF_LEVEL = $(if $(filter 1,$(ECO)),$(DESIGN)-eco,$(DESIGN))
 
 signoff: $(SIGNOFF_RESULTS)/6_final.gds
 	status=0; \
@@ -446,7 +454,13 @@ signoff: $(SIGNOFF_RESULTS)/6_final.gds
 	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step $(SIGNOFF_STEP_VARS) SIGNOFF_RUN=$(SIGNOFF_OUT) \
 	    CHECK_ODB=$(abspath $(SIGNOFF_RESULTS)/5_route.odb) CLOCK_REPORT_ODB=$(abspath $(SIGNOFF_RESULTS)/6_final.odb) \
-	    || { echo "signoff: $$step failed"; status=1; }; \
+	    && continue; \
+	  if [ "$(RELEASE)" != 1 ] && grep -q "^$(SIGNOFF_LEVEL)/$$step\b" $(PENDING); then \
+	    echo "signoff: $$step failed, open in $(PENDING)"; \
+	  else \
+	    echo "signoff: $$step failed"; \
+	    status=1; \
+	  fi; \
 	done; \
 	exit $$status
 

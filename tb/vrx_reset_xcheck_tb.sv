@@ -14,6 +14,8 @@ module vrx_reset_xcheck_tb;
   reg rst_mac_n = 1'b0;
   reg rst_fab_n = 1'b0;
   reg rst_apb_n = 1'b0;
+  reg apb_psel = 1'b0;
+  reg apb_penable = 1'b0;
 
   wire        rx0_tready;
   wire        rx1_tready;
@@ -78,8 +80,8 @@ module vrx_reset_xcheck_tb;
     .axi_bresp    (2'd0),
     .axi_bvalid   (1'b0),
     .axi_bready   (axi_bready),
-    .apb_psel     (1'b0),
-    .apb_penable  (1'b0),
+    .apb_psel     (apb_psel),
+    .apb_penable  (apb_penable),
     .apb_pwrite   (1'b0),
     .apb_paddr    (12'd0),
     .apb_pwdata   (32'd0),
@@ -92,8 +94,14 @@ module vrx_reset_xcheck_tb;
     .scan_out     (scan_out)
   );
 
+  // the routed netlist has no core clock or core reset net by its rtl name
+`ifdef VRX_NETLIST
+  wire [7:0] control = {rx0_tready, rx1_tready, axi_awvalid, axi_wvalid, axi_wlast, axi_bready,
+                        apb_pready, apb_pslverr};
+`else
   wire [9:0] control = {rx0_tready, rx1_tready, axi_awvalid, axi_wvalid, axi_wlast, axi_bready,
                         apb_pready, apb_pslverr, dut.core_clock, dut.core_reset_root};
+`endif
 
   task check_known(input [8*24-1:0] label);
     begin
@@ -101,6 +109,38 @@ module vrx_reset_xcheck_tb;
         $display("XCHECK ERROR %0s: control outputs %b at %0t", label, control, $time);
         errors = errors + 1;
       end
+    end
+  endtask
+
+  // a read of ID, which must complete with known data within 100 apb_clk cycles
+  task read_id(input [8*24-1:0] label);
+    integer cycles;
+    begin
+      @(posedge apb_clk);
+      apb_psel <= 1'b1;
+      @(posedge apb_clk);
+      apb_penable <= 1'b1;
+      cycles = 0;
+      @(posedge apb_clk);
+      while (apb_pready !== 1'b1 && cycles < 100) begin
+        if (apb_pready !== 1'b0) begin
+          $display("XCHECK ERROR %0s: PREADY %b at %0t", label, apb_pready, $time);
+          errors = errors + 1;
+          cycles = 100;
+        end else begin
+          cycles = cycles + 1;
+          @(posedge apb_clk);
+        end
+      end
+      if (apb_pready !== 1'b1) begin
+        $display("XCHECK ERROR %0s: read of ID got no PREADY by %0t", label, $time);
+        errors = errors + 1;
+      end else if (apb_prdata !== 32'h5652_5801 || apb_pslverr !== 1'b0) begin
+        $display("XCHECK ERROR %0s: read of ID gave %h, PSLVERR %b", label, apb_prdata, apb_pslverr);
+        errors = errors + 1;
+      end
+      apb_psel <= 1'b0;
+      apb_penable <= 1'b0;
     end
   endtask
 
@@ -113,6 +153,7 @@ module vrx_reset_xcheck_tb;
     #1 rst_core_n = 1'b1;
     #3000;
     check_known("after reset, pll");
+    read_id("after reset, pll");
 
     // core reset with the pll stopped and the serdes side selected
     pll_running = 1'b0;
@@ -121,6 +162,7 @@ module vrx_reset_xcheck_tb;
     #10 rst_core_n = 1'b1;
     #3000;
     check_known("after reset, serdes");
+    read_id("after reset, serdes");
 
     if (errors == 0) begin
       $display("XCHECK PASS");
