@@ -7,6 +7,7 @@ CHECK_DIR = $(BUILD_DIR)/checks
 SIM_SOURCE ?= .
 SIM_TB = $(SIM_SOURCE)/tb
 SIM_CELLS = $(SIM_TB)/asap7_cells.v
+SIM_CASES = $(if $(filter .,$(SIM_SOURCE)),,+cases=$(SIM_SOURCE)/tests/cases/)
 SIM_RTL = $(SIM_CELLS) $(wildcard $(SIM_SOURCE)/rtl/models/*.v) $(if $(filter .,$(SIM_SOURCE)),$(RTL_FILES),$(wildcard $(SIM_SOURCE)/rtl/*.v))
 
 .PHONY: xcheck mode-switch pool-idle bench-case sim-checks
@@ -25,7 +26,7 @@ xcheck:
 mode-switch:
 	mkdir -p $(CHECK_DIR)
 	$(POPPY) sim --top vrx_tb --threads $(SIM_THREADS) $(SIM_RTL) $(SIM_TB)/vrx_tb.sv $(SIM_TB)/vrx_clock_monitor.sv \
-	  +test=mode_switch +period_ns=0.678 > $(CHECK_DIR)/mode_switch.log 2>&1 || { tail -20 $(CHECK_DIR)/mode_switch.log; exit 1; }
+	  +test=mode_switch +period_ns=0.678 $(SIM_CASES) > $(CHECK_DIR)/mode_switch.log 2>&1 || { tail -20 $(CHECK_DIR)/mode_switch.log; exit 1; }
 	grep -E '^(BENCH|CLOCK)' $(CHECK_DIR)/mode_switch.log
 	grep -qx 'BENCH PASS' $(CHECK_DIR)/mode_switch.log
 	grep -qE '^CLOCK PULSES [1-9][0-9]* judged, 0 short' $(CHECK_DIR)/mode_switch.log
@@ -37,7 +38,7 @@ BENCH_ARGS ?=
 bench-case:
 	mkdir -p $(CHECK_DIR)
 	$(POPPY) sim --top vrx_tb --threads $(SIM_THREADS) $(SIM_RTL) $(SIM_TB)/vrx_tb.sv \
-	  +test=$(CASE) +period_ns=0.678 $(BENCH_ARGS) > $(CHECK_DIR)/bench_$(CASE).log 2>&1 || { tail -20 $(CHECK_DIR)/bench_$(CASE).log; exit 1; }
+	  +test=$(CASE) +period_ns=0.678 $(SIM_CASES) $(BENCH_ARGS) > $(CHECK_DIR)/bench_$(CASE).log 2>&1 || { tail -20 $(CHECK_DIR)/bench_$(CASE).log; exit 1; }
 	grep -E '^(test |FIGURE|LATENCY|ERROR|BENCH)' $(CHECK_DIR)/bench_$(CASE).log
 	test "$$(tail -n 1 $(CHECK_DIR)/bench_$(CASE).log)" = 'BENCH PASS'
 
@@ -53,7 +54,7 @@ pool-idle:
 	  log=$(CHECK_DIR)/pool_idle.$$name.log; \
 	  echo "pool-idle: $$name"; \
 	  $(POPPY) sim --top vrx_tb --threads $(SIM_THREADS) $(SIM_RTL) $(SIM_TB)/vrx_tb.sv $(SIM_TB)/vrx_pool_monitor.sv \
-	    +test=$$name +period_ns=0.678 > $$log 2>&1 || { tail -20 $$log; status=1; }; \
+	    +test=$$name +period_ns=0.678 $(SIM_CASES) > $$log 2>&1 || { tail -20 $$log; status=1; }; \
 	  grep -E '^(BENCH|POOL)' $$log; \
 	  grep -qx 'BENCH PASS' $$log && grep -q '^POOL PASS' $$log || { echo "pool-idle: $$name failed"; status=1; }; \
 	done; \
@@ -87,33 +88,45 @@ scan-shift:
 	grep '^SCAN' $(CHECK_DIR)/scan_shift.log
 	grep -qx 'SCAN PASS' $(CHECK_DIR)/scan_shift.log
 
-# idle pool banks on the routed netlist, with the kit's cell models and the runs side by side,
-# one thread each; the run is two-state from a random start, because in four states the netlist
-# gave no PREADY to the bench's first register access
+# the kit's cell models, copied for each threshold flavour into the folder named
+define copy_kit_models
+for model in $(SCAN_KIT_MODELS); do \
+	  for flavour in R L SL; do \
+	    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$model > $(1)/$$flavour.$$(basename $$model) || exit 1; \
+	  done; \
+	done
+endef
+
+# four-state simulations of the routed netlist with the kit's cell models, one thread each: the reset
+# simulation, and the idle pool banks with the runs side by side
 POOL_NETLIST ?= $(RESULTS)/6_final.v
 POOL_NETLIST_CASES ?= workload axi_stress
-POOL_SEED ?= 1
 POOL_CELL_DIR = $(CHECK_DIR)/pool_cells
+NETLIST_SIM = $(POPPY) sim --threads 1 -nospecify $(POOL_CELL_DIR)/*.v $(wildcard $(SIM_SOURCE)/rtl/models/*.v) $(POOL_NETLIST)
 
-.PHONY: pool-idle-netlist
+.PHONY: netlist-cells xcheck-netlist pool-idle-netlist xcheck-crossing
 
-pool-idle-netlist:
-	test -s $(POOL_NETLIST) || { echo "pool-idle-netlist: no routed netlist $(POOL_NETLIST); make final builds it"; exit 1; }
-	test -n "$(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)"
+netlist-cells:
+	test -s $(POOL_NETLIST) || { echo "netlist-cells: no routed netlist $(POOL_NETLIST); make final builds it"; exit 1; }
+	test -n "$(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)" \
+	  || { echo "netlist-cells: no cell models of the kit in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
 	mkdir -p $(CHECK_DIR)
 	rm -rf $(POOL_CELL_DIR)
 	mkdir -p $(POOL_CELL_DIR)
+	$(call copy_kit_models,$(POOL_CELL_DIR))
+
+# no control output unknown after reset, and a read of ID after each reset
+xcheck-netlist: netlist-cells
+	$(NETLIST_SIM) --top vrx_reset_xcheck_tb +define+VRX_NETLIST $(SIM_TB)/vrx_reset_xcheck_tb.sv \
+	  > $(CHECK_DIR)/xcheck_netlist.log 2>&1 || { tail -20 $(CHECK_DIR)/xcheck_netlist.log; exit 1; }
+	grep -m 5 'XCHECK' $(CHECK_DIR)/xcheck_netlist.log
+	grep -qx 'XCHECK PASS' $(CHECK_DIR)/xcheck_netlist.log
+
+pool-idle-netlist: netlist-cells
 	python3 $(SIM_TB)/pool_monitor_bind.py $(POOL_NETLIST) --out $(CHECK_DIR)/pool_bind.sv
-	for model in $(SCAN_KIT_MODELS); do \
-	  for flavour in R L SL; do \
-	    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$model > $(POOL_CELL_DIR)/$$flavour.$$(basename $$model) || exit 1; \
-	  done; \
-	done
 	for name in $(POOL_NETLIST_CASES); do \
-	  $(POPPY) sim --top vrx_tb --threads 1 -nospecify --two-state=random:$(POOL_SEED) --two-state-module vrx_top \
-	    +define+VRX_POOL_NETLIST $(POOL_CELL_DIR)/*.v $(wildcard $(SIM_SOURCE)/rtl/models/*.v) $(POOL_NETLIST) \
-	    $(SIM_TB)/vrx_tb.sv $(SIM_TB)/vrx_pool_monitor.sv $(CHECK_DIR)/pool_bind.sv \
-	    +test=$$name +period_ns=0.678 > $(CHECK_DIR)/pool_netlist.$$name.log 2>&1 & \
+	  $(NETLIST_SIM) --top vrx_tb +define+VRX_POOL_NETLIST $(SIM_TB)/vrx_tb.sv $(SIM_TB)/vrx_pool_monitor.sv $(CHECK_DIR)/pool_bind.sv \
+	    +test=$$name +period_ns=0.678 $(SIM_CASES) > $(CHECK_DIR)/pool_netlist.$$name.log 2>&1 & \
 	done; \
 	wait
 	status=0; \
@@ -122,5 +135,37 @@ pool-idle-netlist:
 	  echo "pool-idle-netlist: $$name"; \
 	  grep -E '^(BENCH|POOL)' $$log || tail -20 $$log; \
 	  grep -qx 'BENCH PASS' $$log && grep -q '^POOL PASS' $$log || { echo "pool-idle-netlist: $$name failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# the crossing reset handshake synthesized alone, four-state, with side a on mac_clk and on apb_clk and
+# side b on the core clock, which stops in the core reset; the resets are released together, the core
+# first and side a first
+CROSSING_DIR = $(CHECK_DIR)/crossing
+CROSSING_PERIODS = 3.103 10.0
+CROSSING_RELEASES = 50:50 50:53 53:50 50:300 300:50
+
+xcheck-crossing:
+	test -n "$(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)" \
+	  || { echo "xcheck-crossing: no cell models of the kit in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	rm -rf $(CROSSING_DIR)
+	mkdir -p $(CROSSING_DIR)/cells
+	CROSSING_LIB_FILES="$(SYNTH_LIB_FILES)" \
+	CROSSING_DONT_USE="$(SYNTH_DONT_USE)" \
+	CROSSING_RTL_DIR=$(abspath $(SIM_SOURCE)/rtl) \
+	CROSSING_NETLIST=$(abspath $(CROSSING_DIR))/vrx_xing_reset.v \
+	$(GATESYN) tools/crossing_synth.tcl > $(CROSSING_DIR)/synth.log 2>&1 || { tail -20 $(CROSSING_DIR)/synth.log; exit 1; }
+	test -s $(CROSSING_DIR)/vrx_xing_reset.v
+	$(call copy_kit_models,$(CROSSING_DIR)/cells)
+	status=0; \
+	for period in $(CROSSING_PERIODS); do \
+	  for release in $(CROSSING_RELEASES); do \
+	    log=$(CROSSING_DIR)/crossing.$$period.$${release%:*}.$${release#*:}.log; \
+	    $(POPPY) sim --top vrx_crossing_xcheck_tb --threads 1 -nospecify $(CROSSING_DIR)/cells/*.v \
+	      $(CROSSING_DIR)/vrx_xing_reset.v $(SIM_TB)/vrx_crossing_xcheck_tb.sv \
+	      +side_period=$$period +core_release=$${release%:*} +side_release=$${release#*:} > $$log 2>&1 || status=1; \
+	    grep '^CROSSING' $$log | tail -n 1; \
+	    grep -q '^CROSSING PASS' $$log || status=1; \
+	  done; \
 	done; \
 	exit $$status
