@@ -166,25 +166,46 @@ what = "constant_output"
 names = ["axi_awsize", "axi_awburst"]
 reason = "every burst is INCR with 32-byte beats; the aligned low address bits and the upper length bits come from registers that stay zero, so they are no constant outputs in the netlist"
 
-# surviving mutants of the clock gates and pool macros, caught by the idle pool simulation
+# surviving mutants of the clock gates and pool macros, caught by the idle pool simulation of the
+# patched copy, which each fault's RTL reaches through the copy made again
 [[fault]]
 patch = "tests/cases/mutant25_bank_gate_open.patch"
-command = "make pool-idle"
+build = "make eco-source"
+command = "make pool-idle SIM_SOURCE=build/vrx_eco/source"
 says = "POOL FAIL bank 0: gated clock pulsed in idle cycles"
 
 [[fault]]
 patch = "tests/cases/mutant25_register_gate_open.patch"
-command = "make pool-idle"
+build = "make eco-source"
+command = "make pool-idle SIM_SOURCE=build/vrx_eco/source"
 says = "POOL FAIL gated clock pulsed with its enable low in vrx_tb.dut.u_regs.u_bank_gate"
 
 [[fault]]
 patch = "tests/cases/mutant27_macro_enable_idle.patch"
-command = "make pool-idle"
+build = "make eco-source"
+command = "make pool-idle SIM_SOURCE=build/vrx_eco/source"
 says = "POOL FAIL bank 3: macro enabled in idle cycles"
 
 # a tile writer that is slow at line rate, caught by the latency bound
 [[fault]]
 patch = "tests/cases/latency_slow_writer.patch"
+build = "make eco-source"
+fails = "bench"
+
+# the interrupt: an event that sets no bit, a write of 1 that clears nothing, irq without its enable
+[[fault]]
+name = "interrupt_event_lost"
+build = "sh tests/cases/interrupt_fault.sh event_lost"
+fails = "bench"
+
+[[fault]]
+name = "interrupt_clear_lost"
+build = "sh tests/cases/interrupt_fault.sh clear_lost"
+fails = "bench"
+
+[[fault]]
+name = "interrupt_enable_ignored"
+build = "sh tests/cases/interrupt_fault.sh enable_ignored"
 fails = "bench"
 
 # the released layout, against which the change is judged
