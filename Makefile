@@ -3,6 +3,8 @@ DESIGN_TOP = vrx_top
 LANES ?= 3
 
 BUILD_DIR ?= build/$(DESIGN)
+# release 1.1's engineering change builds here, from the released layout in build/$(DESIGN)
+ECO_BUILD_DIR ?= build/$(DESIGN)_eco
 SYNTH_DIR = $(BUILD_DIR)/synth
 FLOW_DIR = $(BUILD_DIR)/flow
 RESULTS = $(FLOW_DIR)/results/asap7/$(DESIGN)/base
@@ -19,6 +21,8 @@ RTL_FILES ?= $(wildcard rtl/*.v)
 SDC_FILE ?= constraints/vrx_full.sdc
 FLOW_SDC_FILE ?= constraints/vrx_flow.sdc
 MODES = full lite shift
+# the constraints of each mode; release 1.1 reads those of its patched copy
+MODE_SDC_DIR ?= constraints
 MODE_SDC_FILES = $(foreach mode,$(MODES),constraints/vrx_$(mode).sdc)
 SDC_FILES = $(filter-out $(MODE_SDC_FILES) $(FLOW_SDC_FILE),$(wildcard constraints/*.sdc)) $(SDC_FILE)
 
@@ -83,6 +87,9 @@ route: $(RESULTS)/5_route.odb
 
 final: $(RESULTS)/6_final.gds
 
+# the stages of the released flow; a build folder of the engineering change takes its stages from
+# the change's own rules further down
+ifneq ($(abspath $(BUILD_DIR)),$(abspath $(ECO_BUILD_DIR)))
 # each stage starts from the saved database of the stage before
 $(RESULTS)/1_synth.odb: $(SYNTH_DIR)/vrx.v $(FLOW_SDC_FILE)
 	$(FLOW) do-yosys-canonicalize do-yosys do-1_synth
@@ -111,6 +118,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(FINAL_HOOKS)
 	$(FLOW) do-finish
 	$(FLOW) do-gds
 	test -s $(RESULTS)/6_final.def
+endif
 
 # layout picture
 
@@ -165,12 +173,12 @@ clock-report:
 	      figures=$$report.signoff; \
 	      case $$corner in slow) spef=$$signoff/parasitics/SS.spef;; fast) spef=$$signoff/parasitics/FF.spef;; esac; \
 	      $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_$${mode}_$${corner}_signoff \
-	        CLOCK_REPORT_ODB=$(abspath $(CLOCK_REPORT_ODB)) CLOCK_REPORT_SDC=constraints/vrx_$${mode}.sdc \
+	        CLOCK_REPORT_ODB=$(abspath $(CLOCK_REPORT_ODB)) CLOCK_REPORT_SDC=$(MODE_SDC_DIR)/vrx_$${mode}.sdc \
 	        CLOCK_REPORT_CORNER=$${corner} CLOCK_REPORT_SPEF=$$spef CLOCK_REPORT_FILE=$$figures > /dev/null \
 	        || { tail -5 $(FLOW_LOGS)/clock_$${mode}_$${corner}_signoff.log; exit 1; }; \
 	    fi; \
 	    $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_$${mode}_$${corner} \
-	      CLOCK_REPORT_ODB=$(abspath $(CLOCK_REPORT_ODB)) CLOCK_REPORT_SDC=constraints/vrx_$${mode}.sdc \
+	      CLOCK_REPORT_ODB=$(abspath $(CLOCK_REPORT_ODB)) CLOCK_REPORT_SDC=$(MODE_SDC_DIR)/vrx_$${mode}.sdc \
 	      CLOCK_REPORT_CORNER=$${corner} CLOCK_REPORT_SIGNOFF_FIGURES=$$figures CLOCK_REPORT_SIGNOFF_NOTE="$$note" \
 	      CLOCK_REPORT_FILE=$$report > /dev/null \
 	      || { tail -5 $(FLOW_LOGS)/clock_$${mode}_$${corner}.log; exit 1; }; \
@@ -221,7 +229,7 @@ handoff: $(RESULTS)/6_final.gds
 	mkdir -p $(HANDOFF_DIR)
 	for corner in slow fast; do \
 	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_$${corner} HANDOFF_STEP=views \
-	    HANDOFF_ODB=$(abspath $(RESULTS)/6_final.odb) HANDOFF_SDC=$(abspath constraints/vrx_full.sdc) \
+	    HANDOFF_ODB=$(abspath $(RESULTS)/6_final.odb) HANDOFF_SDC=$(abspath $(MODE_SDC_DIR)/vrx_full.sdc) \
 	    HANDOFF_CORNER=$${corner} HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) > /dev/null || exit 1; \
 	done
 	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/$(DESIGN_TOP).gds
@@ -229,11 +237,11 @@ handoff: $(RESULTS)/6_final.gds
 	  for mode in $(MODES); do \
 	    $(FLOW) run OPENROAD_EXE=openroad RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_$${mode}_$${corner} \
 	      HANDOFF_STEP=write HANDOFF_MODE=$${mode} HANDOFF_CORNER=$${corner} HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
-	      HANDOFF_SDC=constraints/vrx_$${mode}.sdc HANDOFF_REFERENCE=$(abspath $(REPORTS))/handoff_$${mode}_$${corner}.txt \
+	      HANDOFF_SDC=$(MODE_SDC_DIR)/vrx_$${mode}.sdc HANDOFF_REFERENCE=$(abspath $(REPORTS))/handoff_$${mode}_$${corner}.txt \
 	      > /dev/null || { tail -5 $(FLOW_LOGS)/handoff_$${mode}_$${corner}.log; exit 1; }; \
 	    $(FLOW) run OPENROAD_EXE=sta RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_check_$${mode}_$${corner} \
 	      HANDOFF_STEP=check HANDOFF_MODE=$${mode} HANDOFF_CORNER=$${corner} HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
-	      HANDOFF_SDC=constraints/vrx_$${mode}.sdc HANDOFF_REFERENCE=$(abspath $(REPORTS))/handoff_$${mode}_$${corner}.txt \
+	      HANDOFF_SDC=$(MODE_SDC_DIR)/vrx_$${mode}.sdc HANDOFF_REFERENCE=$(abspath $(REPORTS))/handoff_$${mode}_$${corner}.txt \
 	      HANDOFF_SUMMARY=$(abspath $(REPORTS))/handoff_check_$${mode}_$${corner}.txt > /dev/null; \
 	    status=$$?; \
 	    grep '^hand-off:' $(FLOW_LOGS)/handoff_check_$${mode}_$${corner}.log || tail -5 $(FLOW_LOGS)/handoff_check_$${mode}_$${corner}.log; \
@@ -262,7 +270,7 @@ timing-reports: $(RESULTS)/6_final.gds
 	    case $$corner in slow) spef=$(abspath $(TIMING_SPEF_SLOW));; fast) spef=$(abspath $(TIMING_SPEF_FAST));; esac; \
 	    test -s $$spef || { echo "timing reports: no parasitics in $$spef"; exit 1; }; \
 	    $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/timing_report.tcl RUN_LOG_NAME_STEM=timing_$${mode}_$${corner} \
-	      TIMING_ODB=$(abspath $(RESULTS)/6_final.odb) TIMING_SDC=constraints/vrx_$${mode}.sdc TIMING_MODE=$${mode} \
+	      TIMING_ODB=$(abspath $(RESULTS)/6_final.odb) TIMING_SDC=$(MODE_SDC_DIR)/vrx_$${mode}.sdc TIMING_MODE=$${mode} \
 	      TIMING_CORNER=$${corner} TIMING_SPEF=$$spef TIMING_SPEF_SOURCE="$(TIMING_SPEF_SOURCE)" \
 	      TIMING_REPORT_FILE=$(abspath $(REPORTS))/timing_$${mode}_$${corner}.rpt > /dev/null \
 	      || { tail -5 $(FLOW_LOGS)/timing_$${mode}_$${corner}.log; exit 1; }; \
@@ -299,7 +307,7 @@ ci-check:
 	status=0; \
 	for mode in $(MODES); do \
 	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/ci_check.tcl RUN_LOG_NAME_STEM=ci_check_$${mode} \
-	    CI_ODB=$(abspath $(CI_ODB)) CI_MODE=$${mode} CI_MODES="$(MODES)" CI_SDC=constraints/vrx_$${mode}.sdc \
+	    CI_ODB=$(abspath $(CI_ODB)) CI_MODE=$${mode} CI_MODES="$(MODES)" CI_SDC=$(MODE_SDC_DIR)/vrx_$${mode}.sdc \
 	    CI_DRC_REPORT=$(abspath $(CI_DRC_REPORT)) CI_PENDING=$(abspath $(PENDING)) || status=1; \
 	done; \
 	exit $$status
@@ -316,7 +324,6 @@ early: $(RESULTS)/3_place.odb
 # engineering change of release 1.1 on the released layout: the frozen RTL, testbench, constraints and
 # vector generator are copied with the patches in eco/ applied, the vectors are written again, and the
 # copy is synthesized and brought into a copy of the released final database
-ECO_BUILD_DIR ?= build/vrx_eco
 ECO_SOURCE = $(ECO_BUILD_DIR)/source
 ECO_SYNTH_DIR = $(ECO_BUILD_DIR)/synth
 ECO_FLOW_DIR = $(ECO_BUILD_DIR)/flow
@@ -325,7 +332,8 @@ ECO_LOGS = $(ECO_FLOW_DIR)/logs/asap7/$(DESIGN)/base
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 
 # the released layout is the one that the flow builds in the default build folder
-RELEASED_RESULTS = build/$(DESIGN)/flow/results/asap7/$(DESIGN)/base
+RELEASED_BUILD_DIR = build/$(DESIGN)
+RELEASED_RESULTS = $(RELEASED_BUILD_DIR)/flow/results/asap7/$(DESIGN)/base
 
 # new flops go to the end of a chain of their own domain that ends in the register block
 ECO_CHAINS = --chain 'u_regs.u_interrupt_sync.*=15' --chain 'u_regs.*=2'
@@ -431,16 +439,19 @@ ci: $(CI_STEPS)
 # sign-off: every stage from synthesis to GDS, the sign-off command on the whole design in every mode,
 # then the project's own checks of the layout and the simulations; each step runs whatever the others
 # gave, and the target fails if any did
-# RELEASE=1 applies the sign-off command's release bars, under which nothing may be open
+# RELEASE=1 applies the sign-off command's release bars, under which nothing may be open, and RECORD=1
+# writes the run's figures to runs/signoff.csv in place of comparing them
 # ECO=1 signs off release 1.1, the engineering change built on the released layout, with its own
 # configuration, and runs the own checks on the change's build and patched sources
 ECO ?= 0
 SIGNOFF_NAME = $(if $(filter 1,$(ECO)),$(DESIGN)_eco,$(DESIGN))
 SIGNOFF_OUT = build/signoff/$(if $(filter 1,$(ECO)),$(DESIGN)-eco,$(DESIGN))
 SIGNOFF_RESULTS = $(if $(filter 1,$(ECO)),$(ECO_RESULTS),$(RESULTS))
-SIGNOFF_STEP_VARS = $(if $(filter 1,$(ECO)),BUILD_DIR=$(ECO_BUILD_DIR) SIM_SOURCE=$(ECO_SOURCE))
+SIGNOFF_STEP_VARS = $(if $(filter 1,$(ECO)),BUILD_DIR=$(ECO_BUILD_DIR) SIM_SOURCE=$(ECO_SOURCE) \
+  MODE_SDC_DIR=$(ECO_SOURCE)/constraints)
 RELEASE ?= 0
-SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release)
+RECORD ?= 0
+SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
 SIGNOFF_STEPS = check-targets clock-report slvt-share sim-checks xcheck-crossing scan-shift xcheck-netlist \
   pool-idle-netlist
 

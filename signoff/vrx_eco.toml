@@ -137,7 +137,8 @@ reason = "the enable of the source that is not selected changes only in a switch
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.interrupt_level"]
-reason = "level of the interrupt, a flop on the core clock, into the two-flop synchronizer on apb_clk whose output is irq"
+gated_by = ["u_regs.u_xing_reset.a_state*"]
+reason = "level of the interrupt, a flop on the core clock, into the two-flop synchronizer on apb_clk whose output is irq; the apb side's hold of the register crossing, a state of its reset handshake on apb_clk, clears both stages"
 
 [[crossing]]
 scheme = "synchroniser"
