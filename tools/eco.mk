@@ -5,7 +5,7 @@ ECO_CHANGE_TCL = tools/eco_change.tcl
 
 # synthesis of the copy, with the release's script and settings; it runs in the copy, so that its
 # constraints read the patched files beside them
-$(ECO_SYNTH_DIR)/vrx.v: $(ECO_SOURCE)/applied $(SYNTH_DIR)/settings tools/synth.tcl
+$(ECO_SYNTH_DIR)/vrx.v: $(ECO_SOURCE)/applied $(RELEASED_BUILD_DIR)/synth/settings tools/synth.tcl
 	mkdir -p $(ECO_SYNTH_DIR)
 	cd $(ECO_SOURCE) && \
 	SYNTH_DIR=$(abspath $(ECO_SYNTH_DIR)) \

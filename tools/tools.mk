@@ -11,6 +11,8 @@ ECO_TCL = tools/eco.tcl
 # the constraints source the sign-off command's helpers from here
 SYNTH_SDC_DIR ?= /opt/signoff
 
+# synthesis of the released sources, which a build folder of the engineering change leaves to tools/eco.mk
+ifneq ($(abspath $(BUILD_DIR)),$(abspath $(ECO_BUILD_DIR)))
 # synthesis
 $(SYNTH_DIR)/vrx.v: $(RTL_FILES) $(SDC_FILES) $(SYNTH_DIR)/settings tools/synth.tcl
 	mkdir -p $(SYNTH_DIR)
@@ -27,3 +29,4 @@ $(SYNTH_DIR)/vrx.v: $(RTL_FILES) $(SDC_FILES) $(SYNTH_DIR)/settings tools/synth.
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E '^Note: \[FLOW-040\]' $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_DIR)/units.tsv
+endif
