@@ -5,6 +5,12 @@ LANES ?= 3
 BUILD_DIR ?= build/$(DESIGN)
 # release 1.1's engineering change builds here, from the released layout in build/$(DESIGN)
 ECO_BUILD_DIR ?= build/$(DESIGN)_eco
+ECO_SOURCE = $(ECO_BUILD_DIR)/source
+ECO_SYNTH_DIR = $(ECO_BUILD_DIR)/synth
+ECO_FLOW_DIR = $(ECO_BUILD_DIR)/flow
+ECO_RESULTS = $(ECO_FLOW_DIR)/results/asap7/$(DESIGN)/base
+ECO_LOGS = $(ECO_FLOW_DIR)/logs/asap7/$(DESIGN)/base
+ECO ?= 0
 SYNTH_DIR = $(BUILD_DIR)/synth
 FLOW_DIR = $(BUILD_DIR)/flow
 RESULTS = $(FLOW_DIR)/results/asap7/$(DESIGN)/base
@@ -213,36 +219,57 @@ clock-limits-cases:
 	    --skew $(CLOCK_SKEW_PS) --signoff expected --pending /dev/null | grep -F "CLOCK FAIL $$fault" || exit 1; \
 	done
 
-# hand-off views of the final layout: GDS, LEF abstract, netlist, and at the slow and fast corners
-# Liberty, SPEF and the constraints of every mode as flat files whose port delays are numbers
+# hand-off views of the final layout: GDS, LEF abstract, netlist, and at the slow, typical and fast
+# corners Liberty of each functional mode, SPEF and the constraints of every mode as flat files whose
+# port delays are numbers
 HANDOFF_DIR = $(BUILD_DIR)/handoff
 FLOW_LOGS = $(FLOW_DIR)/logs/asap7/$(DESIGN)/base
+HANDOFF_CORNERS = slow typical fast
+FUNCTIONAL_MODES = full lite
 HANDOFF_VIEWS = $(DESIGN_TOP).gds $(DESIGN_TOP).lef $(DESIGN_TOP).v \
-  $(foreach corner,slow fast,$(DESIGN_TOP).$(corner).lib $(DESIGN_TOP).$(corner).spef \
-    $(foreach mode,$(MODES),vrx_$(mode).$(corner).sdc))
+  $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN_TOP).$(corner).lib $(DESIGN_TOP).lite.$(corner).lib \
+    $(DESIGN_TOP).$(corner).spef $(foreach mode,$(MODES),vrx_$(mode).$(corner).sdc))
+
+# the typical corner of the hand-off views; the macros have only a typical view
+TYPICAL_LIB_FILES = $(foreach vt,$(SYNTH_VTS), \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz) $(MACRO_LIB_FILES)
 
 # each mode's constraints are written flat in OpenROAD, the timer of sign-off, and read back alone in
 # OpenSTA on the netlist, the kit's Liberty and the SPEF, which must give the same slack in every path
-# group and the same constraint checks
+# group and the same constraint checks; the timing models of full and lite are compared at each corner
+# ECO=1 writes release 1.1's views from the change's build, with its constraints
+ifeq ($(ECO),1)
+handoff: $(ECO_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory handoff ECO=0 BUILD_DIR=$(ECO_BUILD_DIR) MODE_SDC_DIR=$(ECO_SOURCE)/constraints
+else
 handoff: $(RESULTS)/6_final.gds
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
-	for corner in slow fast; do \
-	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_$${corner} HANDOFF_STEP=views \
-	    HANDOFF_ODB=$(abspath $(RESULTS)/6_final.odb) HANDOFF_SDC=$(abspath $(MODE_SDC_DIR)/vrx_full.sdc) \
-	    HANDOFF_CORNER=$${corner} HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) > /dev/null || exit 1; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  for mode in $(FUNCTIONAL_MODES); do \
+	    $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_$${mode}_$${corner}_views HANDOFF_STEP=views \
+	      HANDOFF_ODB=$(abspath $(RESULTS)/6_final.odb) HANDOFF_SDC=$(abspath $(MODE_SDC_DIR)/vrx_$${mode}.sdc) \
+	      HANDOFF_MODE=$${mode} HANDOFF_CORNER=$${corner} HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
+	      TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES)" > /dev/null \
+	      || { tail -5 $(FLOW_LOGS)/handoff_$${mode}_$${corner}_views.log; exit 1; }; \
+	  done; \
 	done
 	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/$(DESIGN_TOP).gds
-	for corner in slow fast; do \
+	for corner in $(HANDOFF_CORNERS); do \
 	  for mode in $(MODES); do \
 	    $(FLOW) run OPENROAD_EXE=openroad RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_$${mode}_$${corner} \
 	      HANDOFF_STEP=write HANDOFF_MODE=$${mode} HANDOFF_CORNER=$${corner} HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
 	      HANDOFF_SDC=$(MODE_SDC_DIR)/vrx_$${mode}.sdc HANDOFF_REFERENCE=$(abspath $(REPORTS))/handoff_$${mode}_$${corner}.txt \
-	      > /dev/null || { tail -5 $(FLOW_LOGS)/handoff_$${mode}_$${corner}.log; exit 1; }; \
+	      TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES)" > /dev/null || { tail -5 $(FLOW_LOGS)/handoff_$${mode}_$${corner}.log; exit 1; }; \
 	    $(FLOW) run OPENROAD_EXE=sta RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_check_$${mode}_$${corner} \
 	      HANDOFF_STEP=check HANDOFF_MODE=$${mode} HANDOFF_CORNER=$${corner} HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
 	      HANDOFF_SDC=$(MODE_SDC_DIR)/vrx_$${mode}.sdc HANDOFF_REFERENCE=$(abspath $(REPORTS))/handoff_$${mode}_$${corner}.txt \
-	      HANDOFF_SUMMARY=$(abspath $(REPORTS))/handoff_check_$${mode}_$${corner}.txt > /dev/null; \
+	      HANDOFF_SUMMARY=$(abspath $(REPORTS))/handoff_check_$${mode}_$${corner}.txt \
+	      TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES)" > /dev/null; \
 	    status=$$?; \
 	    grep '^hand-off:' $(FLOW_LOGS)/handoff_check_$${mode}_$${corner}.log || tail -5 $(FLOW_LOGS)/handoff_check_$${mode}_$${corner}.log; \
 	    [ $$status = 0 ] || exit 1; \
@@ -251,7 +278,12 @@ handoff: $(RESULTS)/6_final.gds
 	for view in $(HANDOFF_VIEWS); do \
 	  test -s $(HANDOFF_DIR)/$$view || { echo "hand-off: no $$view"; exit 1; }; \
 	done
+	for corner in $(HANDOFF_CORNERS); do \
+	  python3 flow/liberty_compare.py $(HANDOFF_DIR)/$(DESIGN_TOP).$$corner.lib $(HANDOFF_DIR)/$(DESIGN_TOP).lite.$$corner.lib \
+	    --label "full and lite at the $$corner corner" || exit 1; \
+	done
 	ls -l $(HANDOFF_DIR)
+endif
 
 # timing of every mode at the slow and fast corners on the final database, with the parasitics that
 # the sign-off command extracted from the same layout, and a short excerpt of each mode for the
@@ -324,11 +356,6 @@ early: $(RESULTS)/3_place.odb
 # engineering change of release 1.1 on the released layout: the frozen RTL, testbench, constraints and
 # vector generator are copied with the patches in eco/ applied, the vectors are written again, and the
 # copy is synthesized and brought into a copy of the released final database
-ECO_SOURCE = $(ECO_BUILD_DIR)/source
-ECO_SYNTH_DIR = $(ECO_BUILD_DIR)/synth
-ECO_FLOW_DIR = $(ECO_BUILD_DIR)/flow
-ECO_RESULTS = $(ECO_FLOW_DIR)/results/asap7/$(DESIGN)/base
-ECO_LOGS = $(ECO_FLOW_DIR)/logs/asap7/$(DESIGN)/base
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 
 # the released layout is the one that the flow builds in the default build folder
@@ -443,7 +470,6 @@ ci: $(CI_STEPS)
 # writes the run's figures to runs/signoff.csv in place of comparing them
 # ECO=1 signs off release 1.1, the engineering change built on the released layout, with its own
 # configuration, and runs the own checks on the change's build and patched sources
-ECO ?= 0
 SIGNOFF_NAME = $(if $(filter 1,$(ECO)),$(DESIGN)_eco,$(DESIGN))
 SIGNOFF_OUT = build/signoff/$(if $(filter 1,$(ECO)),$(DESIGN)-eco,$(DESIGN))
 SIGNOFF_RESULTS = $(if $(filter 1,$(ECO)),$(ECO_RESULTS),$(RESULTS))

@@ -1369,10 +1369,18 @@ macro input and output port of the released layout, the update compares the
 signal with the signal at the same input in the new netlist, and a solver
 proves the equal ones. Only the inputs whose signal differs get new gates,
 and logic that is unchanged keeps its cells and their places. Gates left
-without loads are removed. A trial run of the update on the new netlist
-before scan insertion, which is not the release, gave 22 new registers, one
-new port, 121 new cells and 16 removed cells, and 8 signals were mended by
-a few gates each.
+without loads are removed. The new netlist is given the released layout's
+scan chains and its copies of the clock gates first (``flow/eco_netlist.py``),
+so that the update sees no difference in either. In run 33 the update
+brought 195 cells, 22 of them registers, changed the pins of 434 nets and
+removed the cells that the changed signals no longer used.
+
+Release 1.1 also mends release 1.0's reset crossing, whose side A took its
+state after a reset from an acknowledge synchronizer that has no reset (see
+the verification plan). The patched handshake takes the acknowledge only
+while the partner is out of reset, which changes the next-state logic of
+``a_state``, ``a_request`` and ``a_clear_pulse`` in each of the four
+crossings, and the update brings those cones too.
 
 Only the new and resized cells are placed, in free sites near the register
 block at the west end, and every other cell is locked. Each new flop is
@@ -1406,14 +1414,20 @@ The pin ``irq`` is placed on a free track on the west edge among the APB
 pins, on M4 or M6 like the other pins of that edge, and is driven through an
 output buffer like every other output.
 
-Timing repair is limited to the new and changed nets, at the slow and fast
-corners in every mode. Global routing then runs incrementally, and the wires
-of every net whose pins changed are removed. The fillers are placed back
-before the last detailed routing, as in the release's change stage, so that
-the router draws its wires clear of the decap cells' metal. Incremental
-detailed routing then routes the changed nets again. The stage writes the
-ECO's own final database, DEF and GDS. No placement, clock tree or routing
-of the whole design is run again.
+Timing repair runs after the update, with every mode's constraints at the
+slow and fast corners. Design-rule repair and setup repair find violations
+only on the changed nets, since the released layout met every limit. Where
+the new logic loads a released net and a released path then misses setup,
+the cells on the worst path to each failing endpoint are unlocked so that
+repair can resize them, and a resized cell moves only where its new size
+needs room; a released cell that moves without a new size stops the stage.
+In run 33 this resized 21 released cells, and 9 of them moved. Global
+routing runs incrementally, and the wires of every net whose pins changed
+are removed. The fillers are placed back before the last detailed routing,
+as in the release's change stage, so that the router draws its wires clear
+of the decap cells' metal. Incremental detailed routing then routes the
+changed nets again. The stage writes the ECO's own final database, DEF and
+GDS. No placement, clock tree or routing of the whole design is run again.
 
 The testbench patch of the ECO adds ``irq`` to the control outputs that the
 four-state reset simulation requires to be known after reset.
@@ -1424,32 +1438,29 @@ Sign-off configuration
 The sign-off configuration of the ECO includes the same locked limits and
 judges the ECO's layout against the patched RTL and the new netlist.
 Its ``[frozen]`` table starts from release 1.0's final DEF and freezes the
-outline, the other pins, the placement of every released cell and the
-clock tree. Its exceptions are planned as follows, each listed with its
-reason.
+outline, the pins and their order, the placement of every released cell and
+the clock tree. Its exceptions name each released cell that the stage
+removed or moved, each new flop and the new pin with the pin that it
+shifts in the order. ``flow/eco_frozen.py`` writes them from the two DEF
+files (``make eco-frozen``), so the list changes only with the patches or
+the stage, and the check then holds the layout to exactly that list. Fillers
+are not judged, because the stage removes them and places them again. New
+cells, resized cells and rerouted nets are counted in the check's figures.
 
-.. list-table:: Planned exceptions of the ``[frozen]`` table
+.. list-table:: Exceptions of the ``[frozen]`` table
    :header-rows: 1
    :widths: 40 60
 
    * - Difference from release 1.0
      - Reason
-   * - the port ``irq``, its pin and its output buffer
-     - the new output
-   * - new cells: the registers, the gates of the netlist update and the
-       buffers of the repair
-     - the interrupt logic and its timing
+   * - the port ``irq`` and the pin after it on the west edge
+     - the new output, which takes a free track among the APB pins
    * - removed cells
      - logic that the netlist update replaces or leaves without loads
-   * - resized cells
-     - timing repair of the new and changed nets
-   * - the fillers
-     - removed at the start of the stage and placed again before its last
-       detailed routing, so that their set changes
-   * - nets routed again
-     - nets whose pins changed, and nets that the router moves beside them
-   * - new sinks of existing clock and scan enable leaves
-     - the new flops, on the leaves that the stage chose
+   * - moved cells
+     - released cells resized on a path that the new logic slowed
+   * - new flops, as new sinks of the clock trees
+     - the interrupt's registers, on the leaves that the stage chose
 
 ``irq`` gets a port budget of its own with the APB figures, 5.5 ns out on
 ``apb_clk`` in full and lite, because the locked budget names the APB

@@ -584,13 +584,39 @@ enable that is too broad.
      - 6
 
 ``make pool-idle-netlist`` runs ``workload`` and ``axi_stress`` on the
-routed netlist with the kit's cell models. ``tb/pool_monitor_bind.py`` finds
-each bank's gates (the router copies some), macros and access registers by
-name. The runs start from random values in two states, because in four
-states the testbench's first register access got no ``PREADY``. The cause
-was not found, so the monitor's checks for unknown values do nothing in
-these runs. On the netlists of runs 29 and 31 they gave the counts above, with two
-gates on banks 0 to 3, and none of the 53 gates pulsed with its enable low.
+routed netlist with the kit's cell models, in four states.
+``tb/pool_monitor_bind.py`` finds each bank's gates (the router copies
+some), macros and access registers by name. On the netlists of runs 29 and
+31 the runs started from random values in two states and gave the counts
+above, with two gates on banks 0 to 3, and none of the 53 gates pulsed with
+its enable low.
+
+In four states, release 1.0's netlist gives no ``PREADY`` to the workload's
+access to 0x020, and ``make xcheck-netlist``, the four-state reset
+simulation of the routed netlist with a read of ``ID`` after each reset,
+ends with control outputs unknown. The unknown comes from the crossing
+reset handshake (``vrx_xing_reset``). At power-up the core clock is stopped,
+so ``b_acknowledge`` stays unknown until the core reset has run on it, and
+it reaches side A through a synchronizer without a reset. When the MAC or
+APB reset ends no later than the core reset, side A takes its last reset
+edge with that unknown acknowledge, and ``a_state`` never leaves it. The RTL
+simulation hid this because ``if (a_peer_acknowledge)`` takes its else
+branch on an unknown. In silicon the flops hold 0 or 1, and both are legal
+starts of the handshake, but a chip team's gate-level simulation stops
+there, so it stands as an erratum of release 1.0 in ``signoff/pending``. A
+trace of the netlist run followed ``apb_pready`` back through the
+acknowledge synchronizer, the register bank's clock gate, the lookup's and
+parser's gates and the ingest crossing to ``u_ingest1.u_xing_reset.a_state``,
+unknown from time 0. Releasing ``rst_core_n`` at least 5 ns before the
+other resets avoided it on the netlist in full mode (0 ns failed, 5, 10 and
+20 ns passed). Release 1.1 takes the acknowledge only while the partner is
+out of reset. ``make xcheck-crossing`` runs the handshake synthesized alone
+in four states for each order of release, with side A on ``mac_clk`` and on
+``apb_clk``: it fails 5 of 10 cases on release 1.0's RTL and passes all on
+release 1.1's. The cell models are not at fault, and the simulations were
+not mended. A register left without its reset in a scratch copy of the
+mended netlist (``u_regs.port_enable[0]``) fails ``xcheck-netlist``, and
+one in ``u_alloc.write_pointer[0]`` fails ``pool-idle-netlist``.
 
 The RTL check failed on ``tests/cases/mutant25_bank_gate_open.patch``,
 ``mutant25_register_gate_open.patch`` and
@@ -638,9 +664,13 @@ Release 1.1 checks
 
 The interrupt of release 1.1 is checked on the copy of the RTL that the
 patches in ``eco/`` change, with the patched testbench, and on the ECO's
-layout. None of these checks has run yet. They are to be run in the release
-1.1 run, and the Atsugi-VRX design review, section Release 1.1 change, names
-the findings that each covers.
+layout. The Atsugi-VRX design review, section Release 1.1 change, names the
+findings that each covers. The sign-off command allows twelve bench runs,
+so in release 1.1's bench the ``interrupt`` run takes the place of
+``mode_switch``, which the own mode-switch simulation runs on the same
+patched copy with its pulse monitor. The copy's vector generator leaves
+0x00C and 0x034 out of the addresses that ``random`` reads as unlisted,
+and the patched testbench reads the vectors that it writes.
 
 .. list-table::
    :header-rows: 1
@@ -649,25 +679,32 @@ the findings that each covers.
    * - Check
      - Judges
    * - ``interrupt`` run of the ECO's testbench
-     - the events, each setting its bit, a clearing write against an event
-       in each cycle around the write's execution, the enable, reads of both
-       registers, the window in which ``irq`` follows, and each reset alone
-       and together
-   * - four-state reset simulation
-     - ``irq`` among the control outputs that must be known after reset
+     - the events, each setting its bit, a clearing write against a stream
+       of events, the enable, reads of both registers, the window in which
+       ``irq`` follows, and each reset alone and together
+   * - four-state reset simulation, RTL and routed netlist
+     - ``irq`` among the control outputs that must be known after reset, and
+       a read of ``ID`` after each reset
+   * - the crossing handshake alone, four states
+     - each order of release of the core and the partner reset
    * - the ECO's clock report on the sign-off parasitics
      - insertion (380 ps) and skew (60 ps) of ``core_clk`` and ``fab_clk``
    * - the ECO's sign-off configuration
-     - among all its checks, the electrical check (the output buffer of
-       ``irq``), the frozen check against release 1.0's final DEF, and the
-       crossings check (the level into its synchronizer)
+     - all its checks, among them the electrical check, the frozen check
+       against release 1.0's final DEF and the crossings check (the level
+       into its synchronizer)
    * - scan shift simulation of the ECO's routed netlist
      - every chain, with chain 2 at 1,467 flops and chain 15 at 101
 
-The ``interrupt`` run must be seen to fail on three faulty copies of the
-patched RTL, one fault each: an event that sets no bit, a clearing write
-that has no effect although no event meets it, and ``irq`` high while the
-enable of the set bit is low.
+The ``interrupt`` run failed on three faulty copies of the patched RTL, one
+fault each, which the ECO's configuration plants again as faults: an event
+that sets no bit (bit 4 never set), a write of 1 that clears nothing, and
+``irq`` that ignores ``IRQ_ENABLE``. It does not catch a clear that wins
+over an event in the same core cycle, because the clearing write executes
+at a fixed phase after the ``apb_clk`` edge that launched it and no
+``apb_clk`` edge samples the one-cycle dip of the level; nor a level flop
+without its reset, since the level is computed again from cleared registers
+before the hold ends. Both are listed as weaknesses.
 
 Running
 =======

@@ -1,10 +1,11 @@
 # hand-off views of the final layout: LEF abstract, netlist, parasitics once, and the Liberty timing
-# model of one corner, since a session with both corners loaded gives the fast model the slow
-# corner's clock-to-output delays
+# model of one mode at one corner, since a session with several corners loaded gives the fast model
+# the slow corner's clock-to-output delays
 set step $::env(HANDOFF_STEP)
 set corner $::env(HANDOFF_CORNER)
 set out $::env(HANDOFF_DIR)
-foreach lib [expr {$corner eq "fast" ? $::env(FAST_LIB_FILES) : $::env(SLOW_LIB_FILES)}] {
+set corner_libs [dict create slow $::env(SLOW_LIB_FILES) typical $::env(TYPICAL_LIB_FILES) fast $::env(FAST_LIB_FILES)]
+foreach lib [dict get $corner_libs $corner] {
   read_liberty $lib
 }
 
@@ -62,14 +63,20 @@ if {$step eq "views"} {
   # model would count into every arc from that input; the chip's own drivers take its place
   set_drive 0 [all_inputs]
 
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $out/$design.$corner.spef
+  # the main mode writes the parasitics, and every functional mode a timing model of its own
+  set mode $::env(HANDOFF_MODE)
+  set main [expr {$mode eq "full"}]
+  if {$main} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $out/$design.$corner.spef
+  }
   read_spef $out/$design.$corner.spef
-  write_timing_model -library_name ${design}_$corner -cell_name $design $out/$design.$corner.lib
+  set model [expr {$main ? "$design.$corner.lib" : "$design.$mode.$corner.lib"}]
+  write_timing_model -library_name [string map {. _} [file rootname $model]] -cell_name $design $out/$model
 
   # fillers, decaps and taps have no signal pin, and a timer would take them for black boxes
-  if {$corner eq "slow"} {
+  if {$main && $corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out/$design.lef
     set physical {}
     foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {$inst getMaster}]] {
@@ -79,7 +86,7 @@ if {$step eq "views"} {
     }
     write_verilog -remove_cells $physical $out/$design.v
   }
-  puts "hand-off: $corner views of $design written to $out"
+  puts "hand-off: $mode $corner views of $design written to $out"
 } else {
   # one mode's flat constraints at one corner, written or checked on the views alone
   set mode $::env(HANDOFF_MODE)
