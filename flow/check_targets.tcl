@@ -183,7 +183,7 @@ set pin_rules [list \
   {core_pll_clk serdes_clk mac_clk core_clk_sel} top [list [expr {$mid - 10}] [expr {$mid + 10}]] \
   {axi_*} bottom [list [expr {$mid - 55}] [expr {$mid + 55}]] \
   {fab_clk} bottom [list [expr {$mid - 5}] [expr {$mid + 5}]] \
-  {apb_* rst_* scan_clk test_mode scan_en scan_in* scan_out*} left {}]
+  {apb_* irq rst_* scan_clk test_mode scan_en scan_in* scan_out*} left {}]
 
 set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
 set misplaced {}
