@@ -47,9 +47,23 @@ proc eco_tree_root {net} {
   error "eco leaves: buffer chain above [$net getName] longer than 64"
 }
 
-# a leaf within reach takes at most two new flops, and the least loaded one is taken first, since each
-# sink adds to the latency of a leaf and core_clk insertion has little margin
-proc eco_hang_on_leaves {new_flops pin_name {reach 20000} {per_leaf 2}} {
+# latest late arrival among the flops on each leaf net of a clock, at the current scene
+proc eco_leaf_arrivals {clock} {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set net [get_full_name [get_nets -of_objects $pin]]
+    set arrival [get_property $pin arrival_max_rise]
+    if {![dict exists $arrivals $net] || $arrival > [dict get $arrivals $net]} {
+      dict set arrivals $net $arrival
+    }
+  }
+  return $arrivals
+}
+
+# each sink adds to the latency of its leaf, and core_clk insertion has little margin, so a new flop
+# goes on the earliest leaf of its clock whose sinks lie within reach of it, a leaf takes at most two,
+# and a leaf whose arrival is not known (a scan enable leaf) is taken by its load alone
+proc eco_hang_on_leaves {new_flops pin_name arrivals {reach 10000} {per_leaf 2}} {
   set moved 0
   set added {}
   foreach inst $new_flops {
@@ -71,7 +85,9 @@ proc eco_hang_on_leaves {new_flops pin_name {reach 20000} {per_leaf 2}} {
       }
       if {$nearest == 1e30} continue
       set taken [expr {[dict exists $added $candidate] ? [dict get $added $candidate] : 0}]
-      lappend choices [list $candidate $nearest [llength $sinks] $taken]
+      set name [$candidate getName]
+      set arrival [expr {[dict exists $arrivals $name] ? [dict get $arrivals $name] : 0.0}]
+      lappend choices [list $candidate $nearest [llength $sinks] $taken $arrival]
     }
     if {![llength $choices]} {
       error "eco leaves: no released flop shares [$net getName] with [$inst getName]/$pin_name"
@@ -81,11 +97,17 @@ proc eco_hang_on_leaves {new_flops pin_name {reach 20000} {per_leaf 2}} {
       set choice
     }]
     if {[llength $near]} {
-      set best [lindex [lsort -integer -index 2 [lsort -real -index 1 $near]] 0]
+      set best [lindex [lsort -real -index 4 [lsort -integer -index 2 [lsort -real -index 1 $near]]] 0]
     } else {
-      set best [lindex [lsort -real -index 1 $choices] 0]
+      set best [lindex [lsort -real -index 1 [lmap choice $choices {
+        if {[lindex $choice 3] >= $per_leaf} continue
+        set choice
+      }]] 0]
     }
-    lassign $best leaf distance sinks
+    if {$best eq ""} {
+      error "eco leaves: no leaf of [$net getName] has room for [$inst getName]/$pin_name"
+    }
+    lassign $best leaf distance sinks taken arrival
     dict incr added $leaf
 
     # the scan enable tree is dont_touch for repair, and opens only for this connection
@@ -97,7 +119,8 @@ proc eco_hang_on_leaves {new_flops pin_name {reach 20000} {per_leaf 2}} {
       $leaf setDoNotTouch $kept
       incr moved
     }
-    puts "eco leaves: [$inst getName]/$pin_name on [$leaf getName] with $sinks released sinks, [format %.1f [expr {$distance / 1000.0}]] um from the nearest"
+    puts [format "eco leaves: %s/%s on %s, %d released sinks, latest at %.1f ps, %.1f um from the nearest" \
+      [$inst getName] $pin_name [$leaf getName] $sinks $arrival [expr {$distance / 1000.0}]]
   }
   return $moved
 }
