@@ -601,9 +601,10 @@ bit for bit.
      - ``vrx_top.lef``
      - outline, pins and obstructions, for the chip floorplan and routing
    * - Liberty
-     - ``vrx_top.slow.lib``, ``vrx_top.fast.lib``
-     - timing model of the block at the slow (SS) and fast (FF) corners,
-       for chip-level timing
+     - ``vrx_top.CORNER.lib`` (full) and ``vrx_top.lite.CORNER.lib``, for
+       ``slow``, ``typical`` and ``fast``
+     - timing models of the block in each functional mode at the slow (SS),
+       typical (TT) and fast (FF) corners, for chip-level timing
    * - netlist
      - ``vrx_top.v``
      - gate-level Verilog of the routed block with its scan chains, for
@@ -612,19 +613,25 @@ bit for bit.
        needs the kit's cell models and the SRAM models in ``rtl/models/``,
        and chip layout the kit's LEF and Liberty of the four SRAM macros.
    * - SPEF
-     - ``vrx_top.slow.spef``, ``vrx_top.fast.spef``
+     - ``vrx_top.CORNER.spef`` for the three corners
      - parasitics of the routed block, for flat timing of the chip
    * - SDC
-     - ``vrx_full.slow.sdc``, ``vrx_full.fast.sdc``, and the same for
+     - ``vrx_full.CORNER.sdc`` for the three corners, and the same for
        ``lite`` and ``shift``
      - constraints of the block for each mode at each corner, flat, with
        the port budgets written as numbers, for chip-level timing and to
        check the port budgets
 
-The Liberty model of each corner is written in a session of its own, from
-the full mode's constraints with the ports' driving cells taken off, so that
-the chip's own drivers count. Both SPEF files are extracted with the kit's
-one set of RC rules.
+The Liberty model of each mode at each corner is written in a session of
+its own, from that mode's constraints with the ports' driving cells taken
+off, so that the chip's own drivers count. The models of full and lite
+differ at every corner, because the core clock has another source and
+period, so each mode has its own; ``make handoff`` compares them and says
+so. The SPEF files are extracted with the kit's one set of RC rules. The
+typical views read the kit's TT Liberty, and the SRAM macros, which have
+only a typical view, the same files at every corner. These views were first
+written for release 1.1's layout (run 33); release 1.0's hand-off of run 31
+has the slow and fast corners and the full mode only.
 
 Each flat SDC is written by the timer from the mode's own constraints and
 read back by ``make handoff`` in a new timer session that has only the
