@@ -441,13 +441,13 @@ slvt-share:
 	grep '^SLVT' $(BUILD_DIR)/slvt_share.log
 
 # the reference model's self-checks, and the committed vectors against a fresh generation; the
-# written cases of the clock limit judge stand beside them
+# written cases of the clock limit judge and the planted faults stand beside them
 model-check:
 	cd model && python3 -m unittest -q
 	rm -rf $(BUILD_DIR)/cases
 	mkdir -p $(BUILD_DIR)/cases
 	python3 model/gen_cases.py --out $(BUILD_DIR)/cases > /dev/null
-	diff -r -q -x 'clock_report_*.txt' -x '*.patch' tests/cases $(BUILD_DIR)/cases
+	diff -r -q -x 'clock_report_*.txt' -x '*.patch' -x '*.sh' tests/cases $(BUILD_DIR)/cases
 
 # the sign-off command's checks of the sources
 SIGNOFF_THREADS ?= 4
