@@ -1383,17 +1383,20 @@ while the partner is out of reset, which changes the next-state logic of
 crossings, and the update brings those cones too.
 
 Only the new and resized cells are placed, in free sites near the register
-block at the west end, and every other cell is locked. Each new flop is
+block at the west end, and every other cell is locked. Each new flop is then
 connected to an existing leaf net of its own clock, and its scan enable pin
-to an existing leaf net of the scan enable tree. For each new flop the stage
-takes, among the released leaf nets of that clock (or scan enable) within
-20 um of the flop, the one with the fewest released sinks, and it gives a
-leaf at most two new flops. ``interrupt_status``, ``init_done_previous``
-and ``interrupt_level`` go on leaves of the ungated core clock, the enable
-flops on leaves of the register bank's clock gate, and the synchronizer on
-leaves of ``apb_clk``. Where no leaf within 20 um has room, the flop goes on
-the nearest leaf of its clock, and the stage's log names the leaf and its
-distance. The stage never builds or rebalances a tree.
+to an existing leaf net of the scan enable tree. Before the netlist update
+the stage times the released leaves, each by the latest arrival among its
+flops. For each new flop, placed, it takes among the leaves of its clock
+with a sink within 10 um the one that costs least: its latest arrival, plus
+1 ps for each 2 um from the flop to the leaf's nearest sink and 1.5 ps for
+each new flop that the leaf already took, at most three. Where no leaf
+within 10 um has room, the flop goes on the nearest leaf with room, and the
+stage's log names every leaf, its arrival and its distance.
+``interrupt_status``, ``init_done_previous`` and ``interrupt_level`` go on
+leaves of the ungated core clock, the enable flops on leaves of the register
+bank's clock gate, and the synchronizer on leaves of ``apb_clk``. The stage
+never builds or rebalances a tree.
 
 Each new sink still adds load to its leaf and can make the leaf later, and
 ``core_clk`` insertion has only 2.8 ps left against the specification's

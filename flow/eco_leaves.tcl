@@ -61,9 +61,10 @@ proc eco_leaf_arrivals {clock} {
 }
 
 # each sink adds to the latency of its leaf, and core_clk insertion has little margin, so a new flop
-# goes on the earliest leaf of its clock whose sinks lie within reach of it, a leaf takes at most two,
-# and a leaf whose arrival is not known (a scan enable leaf) is taken by its load alone
-proc eco_hang_on_leaves {new_flops pin_name arrivals {reach 10000} {per_leaf 2}} {
+# goes on the leaf of its clock, with sinks within reach of it, that costs least: its latest arrival,
+# 1 ps for each 2 um of wire to the flop and 1.5 ps for each new flop that it already took, at most
+# three; a leaf whose arrival is not known (a scan enable leaf) is taken by distance and load alone
+proc eco_hang_on_leaves {new_flops pin_name arrivals {reach 10000} {per_leaf 3}} {
   set moved 0
   set added {}
   foreach inst $new_flops {
@@ -97,7 +98,11 @@ proc eco_hang_on_leaves {new_flops pin_name arrivals {reach 10000} {per_leaf 2}}
       set choice
     }]
     if {[llength $near]} {
-      set best [lindex [lsort -real -index 4 [lsort -integer -index 2 [lsort -real -index 1 $near]]] 0]
+      set costs [lmap choice $near {
+        lassign $choice leaf distance sinks taken arrival
+        list {*}$choice [expr {$arrival + $distance / 2000.0 + 1.5 * $taken}]
+      }]
+      set best [lindex [lsort -real -index 5 $costs] 0]
     } else {
       set best [lindex [lsort -real -index 1 [lmap choice $choices {
         if {[lindex $choice 3] >= $per_leaf} continue

@@ -58,15 +58,35 @@ legalizer runs.
 Clock leaves
 ============
 
-Each new flop goes on a released leaf net of its own clock. The first rule
-took the leaf with the fewest sinks within 20 um of the flop's first place.
-The flow's clock report then read ``core_clk`` insertion at 375.9 ps (370.6
-in release 1.0), with the latest sinks the new flops themselves and the
-released flops of the loaded leaves, up to 9 ps later than before. The
-earliest leaf within 30 um of the first place gave 377.5 ps, because the
-legalizer moved the flops far from those leaves. The stage now places the
-new cells first and then takes the earliest leaf within 10 um of each
-flop's final place.
+Each new flop goes on a released leaf net of its own clock. ``core_clk``
+insertion, from ``make clock-report`` on the flow's extraction at the slow
+corner in full, was 370.6 ps in release 1.0 (377.2 ps with the sign-off
+parasitics).
+
+==================================================== ===========
+Leaf rule                                            insertion
+==================================================== ===========
+fewest sinks within 20 um of the flop's first place  375.9 ps
+earliest leaf within 30 um of the first place        377.5 ps
+earliest leaf within 10 um of the legal place, at    374.0 ps
+most two new flops a leaf
+least arrival, wire and load within 10 um of the     372.0 ps
+legal place, at most three a leaf (the stage's rule)
+==================================================== ===========
+
+With the first rule the latest sinks were the new flops and the released
+flops of the loaded leaves, up to 9 ps later than in release 1.0. With the
+second the legalizer had moved the flops up to 30 um from their leaves. With
+the third, two flops (``interrupt_status[7]`` and ``[8]``) found no leaf
+with room within 10 um and went on the nearest, 21 and 24 um away, which
+took that leaf's wire from 14.5 to 39.9 um and its sinks 7.6 ps later. The
+latest sinks are now bank 3's address registers (374.0 ps, 4.6 ps later),
+whose clock gate hangs below the same upper tree level, so a loaded leaf
+slows its siblings too. The leaves that the new flops loaded grew by 2 to
+25 um of wire; 31 clock nets changed, and no clock net outside the register
+block's region. The stage's rule now weighs a leaf's arrival against the
+wire to the flop and the new flops that it already took, which put every
+flop within 10 um of a leaf and gave 372.0 ps, 1.4 ps over release 1.0.
 
 Checks on the first layout
 ==========================
