@@ -1425,9 +1425,8 @@ the cells on the worst path to each failing endpoint are unlocked so that
 repair can resize them, those that keep their size are locked again before
 the legalizer runs, and a resized cell moves only where its new size needs
 room. The stage reports a released cell that moves without a new size, and
-the frozen check's exceptions then name it. In run 33 this resized 23
-released cells, 8 of them moved, and one register
-(``u_regs.response_data[0]``) moved without a new size. Global
+the frozen check's exceptions then name it. In run 33 this resized 21
+released cells, 6 of which moved, and no other released cell moved. Global
 routing runs incrementally, and the wires of every net whose pins changed
 are removed. The fillers are placed back before the last detailed routing,
 as in the release's change stage, so that the router draws its wires clear

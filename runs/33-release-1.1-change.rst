@@ -45,15 +45,21 @@ After                            full SS   lite SS   hold FF   released
                                  setup     setup               cells
                                  (ps)      (ps)      (ps)      resized
 ================================ ========= ========= ========= =========
-netlist update and routing       -371.5    -363.1    9.8       0
-design-rule and setup repair     -89.1     -89.1     7.8       0
-resizing on failing paths        +5.4      +8.4      8.0       23
-the stage's last routing         +6.4      +6.4      9.8       23
+netlist update and routing       -405.0    -372.0    9.8       0
+design-rule and setup repair     -87.1     -87.1     9.8       0
+resizing on failing paths        +6.6      +8.7      9.8       21
+the stage's last routing         +5.7      +8.0      9.8       21
 ================================ ========= ========= ========= =========
 
-The resizing first moved a register that had kept its size, which the stage
-stopped on, so the cells that keep their size are now locked before the
-legalizer runs.
+These are the stage's own figures with its extraction, for the layout of the
+stage's last leaf rule below. 76 released cells were removed, 6 of the
+resized ones moved, and the fillers came back as 115,652 new cells with the
+new logic.
+
+With an earlier leaf rule the resizing also moved a register that had kept
+its size (``u_regs.response_data[0]``), so the cells that keep their size
+are now locked again before the legalizer runs, and the stage names any
+released cell that moves without a new size.
 
 Clock leaves
 ============
