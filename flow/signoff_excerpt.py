@@ -11,6 +11,7 @@ exit status 1.
 """
 import argparse
 import json
+import os
 import pathlib
 import sys
 import tomllib
@@ -84,7 +85,14 @@ def main():
     lines.append(f"timer sessions, minutes, against a time-out of {timeout:.0f} (patience {patience:g}):")
     for name, minutes in sessions:
         lines.append(f"  {name:20} {minutes:6.1f}  {100 * minutes / timeout:3.0f}% of the time-out")
-    print("\n".join(lines))
+    text = "\n".join(lines)
+    # paths that the command wrote through the real folder of a linked build folder read as build/
+    build = pathlib.Path("build")
+    if build.is_symlink():
+        real = build.resolve()
+        for form in (os.path.relpath(real), str(real)):
+            text = text.replace(form.rstrip("/") + "/", "build/")
+    print(text)
     return 0
 
 
