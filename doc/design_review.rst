@@ -185,7 +185,9 @@ before its RTL was written. Cases were worked through its interface, plan
 and integration text against the release 1.0 RTL and layout. Findings E1 to
 E12 come from that review, and every fix is part of the Atsugi-VRX interface
 specification, the design specification or the integration notes. The
-covering runs belong to the ECO, and none of them has run yet.
+covering runs belong to the ECO. Run 34 is the sign-off of release 1.1's
+layout without the release bars, with every own check; its results stand
+in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -210,8 +212,7 @@ covering runs belong to the ECO, and none of them has run yet.
        most two new flops. No tree is built or rebalanced. The ECO's clock
        report judges insertion and skew against 380 and 60 ps, and a miss
        stands in ``signoff/pending``.
-     - the ECO's clock report on the sign-off parasitics, to be run in the
-       release 1.1 run
+     - the ECO's clock report on the sign-off parasitics, in run 34
    * - E2
      - The fillers were placed after the incremental detailed routing. A
        decap cell dropped into a gap after routing can land on the M1 shapes
@@ -219,8 +220,7 @@ covering runs belong to the ECO, and none of them has run yet.
      - moderate
      - The fillers are placed back before the last detailed routing, as in
        the release's change stage.
-     - the ECO's sign-off configuration, routing and DRC checks, to be run
-       in the release 1.1 run
+     - the ECO's sign-off configuration, routing and DRC checks, in run 34
    * - E3
      - Resets and irq said that neither register changes in an APB reset.
        An ``IRQ_STATUS`` write whose request leaves the APB side 1 ns
@@ -230,8 +230,7 @@ covering runs belong to the ECO, and none of them has run yet.
      - moderate
      - A write of an access that the reset abandons may or may not take
        effect, as Resets and modes states for every register.
-     - the ``interrupt`` run of the ECO's testbench (resets), to be run in
-       the release 1.1 run
+     - the ``interrupt`` run of the ECO's testbench (resets), in run 34
    * - E4
      - ``apb_clk`` may stop while the core is in reset. ``irq`` is then
        unknown at power-up and stays high through a core reset, while the
@@ -242,7 +241,7 @@ covering runs belong to the ECO, and none of them has run yet.
        controller ignores ``irq`` until ``apb_clk`` has run four cycles
        after a reset.
      - the ``interrupt`` run (resets) and the four-state reset simulation
-       with ``irq``, to be run in the release 1.1 run
+       with ``irq``, in run 34
    * - E5
      - The handler read ``IRQ_STATUS``, then the counters, then cleared the
        bits. An error response between the counter read and the clear is
@@ -252,8 +251,8 @@ covering runs belong to the ECO, and none of them has run yet.
      - The handler reads ``IRQ_STATUS``, clears the bits that it read, and
        then reads the counters. An event before the clear is in the counter
        read, and one after it sets its bit again.
-     - the ``interrupt`` run (clear against event), to be run in the release
-       1.1 run. The handler's order itself is software and is not tested.
+     - the ``interrupt`` run (clear against event), in run 34. The
+       handler's order itself is software and is not tested.
    * - E6
      - Which registers' logic differs was not defined. Taken as whole fan-in
        cones from a new synthesis, the read data register alone replaces a
@@ -262,21 +261,22 @@ covering runs belong to the ECO, and none of them has run yet.
      - moderate
      - The router's netlist update proves each register, macro and output
        port input of the layout equal to the new netlist's or not, and only
-       differing inputs get new gates. A trial run on the new netlist before
-       scan gave 121 new and 16 removed cells.
+       differing inputs get new gates. In run 33 it brought 195 cells and
+       removed 76.
      - the ECO's sign-off configuration, frozen check with its cell counts
-       and the equivalence checks, to be run in the release 1.1 run
+       and the equivalence checks, in run 34
    * - E7
      - The ``[frozen]`` exceptions lacked the output buffer of ``irq``,
        which the electrical check requires at every output that switches,
        the fillers that the stage removes and places again, and the new
        sinks of clock leaves.
      - minor
-     - The plan lists every planned exception: the port, pin and output
-       buffer, new, removed and resized cells, the fillers, rerouted nets
-       and new clock sinks.
-     - the ECO's sign-off configuration, electrical and frozen checks, to be
-       run in the release 1.1 run
+     - The frozen check's exceptions are written from the two DEF files and
+       name every removed or moved released cell, each new flop and the new
+       pin with the pin that it shifts. Fillers are not judged, and the
+       electrical check holds the output buffer of ``irq``.
+     - the ECO's sign-off configuration, electrical and frozen checks, in
+       run 34
    * - E8
      - The latency figures of ``irq`` did not say where they count. At the
        pin the ``apb_clk`` tree adds about 0.53 ns and the output path up to
@@ -285,8 +285,7 @@ covering runs belong to the ECO, and none of them has run yet.
      - minor
      - The figures count clock edges at the registers and leave out
        insertion, wire and output delay.
-     - the ``interrupt`` run (latency window), to be run in the release 1.1
-       run
+     - the ``interrupt`` run (latency window), in run 34
    * - E9
      - The ``rst_mac_n`` and ``rst_fab_n`` rows said that neither register
        changes and then that an event sets its bit. They also said that
@@ -295,7 +294,7 @@ covering runs belong to the ECO, and none of them has run yet.
      - minor
      - Neither reset clears a register, and ``axi_bready`` falls on the
        third or fourth ``fab_clk`` edge after ``rst_fab_n`` falls.
-     - the ``interrupt`` run (resets), to be run in the release 1.1 run
+     - the ``interrupt`` run (resets), in run 34
    * - E10
      - An enabled bit set and cleared within one ``apb_clk`` period gives
        ``irq`` one pulse of 10 ns or none, and ``irq`` falls and rises again
@@ -306,15 +305,14 @@ covering runs belong to the ECO, and none of them has run yet.
        returns.
      - the ``interrupt`` run (clear against event, resets), and the
        crossings check of the ECO's sign-off configuration, which requires
-       a flop at the source of the level, to be run in the release 1.1 run
+       a flop at the source of the level, in run 34
    * - E11
      - The integration notes named no chain and no length for the 20 core
        flops, while every shift grows from 1,447 to 1,467 cycles.
      - minor
      - The integration notes name chain 2 (1,467 flops) and chain 15
        (101 flops) and the new shift length.
-     - the scan shift simulation of the ECO's routed netlist, to be run in
-       the release 1.1 run
+     - the scan shift simulation of the ECO's routed netlist, in run 34
    * - E12
      - The four-state reset simulation checks a fixed list of control
        outputs without ``irq``. A synchronizer without reset would also
@@ -324,4 +322,4 @@ covering runs belong to the ECO, and none of them has run yet.
        cases of the ``interrupt`` run check that ``irq`` falls by the
        stated edge.
      - the four-state reset simulation with ``irq`` and the ``interrupt``
-       run (resets), to be run in the release 1.1 run
+       run (resets), in run 34

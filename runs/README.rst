@@ -52,6 +52,7 @@ Run   Stage reached          Setup WNS Setup TNS Hold WNS Overflow  DRC   Area (
 31    final, change stage    0.0       0         0.0      1,484     0     44,722      ``30-clean-checkout-and-release.rst``
 32    final, change stage    0.0       0         0.0      1,484     0     44,722      ``32-release-1.0.1.rst``
 33    change of release 1.1  0.0       0         0.0      n/a       0     not kept    ``33-release-1.1-change.rst``
+34    sign-off of 1.1        0.0       0         0.0      n/a       0     not kept    ``34-release-1.1-signoff.rst``
 ===== ====================== ========= ========= ======== ========= ===== =========== =============================
 
 Run 00 is the trial clock tree that the flow had before timing repair; its

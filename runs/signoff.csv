@@ -15,3 +15,19 @@ vrx,setup_slack_ns,0.024309
 vrx,synth_cells,67099
 vrx,timed_endpoints,118720
 vrx,wire_length_um,1.4451e+06
+vrx-eco,bench_header_cycles,4
+vrx-eco,bench_line_rate_pct,100
+vrx-eco,cell_area_um2,14243.8
+vrx-eco,core_area_um2,64662
+vrx-eco,die_area_um2,66148
+vrx-eco,excepted_endpoints,2514
+vrx-eco,exceptions,34
+vrx-eco,hold_slack_ns,0.009753
+vrx-eco,max_delays_ns,0.678
+vrx-eco,multicycles,0
+vrx-eco,period_ns,0.678
+vrx-eco,power_mw,319.6
+vrx-eco,setup_slack_ns,0.019329
+vrx-eco,synth_cells,67086
+vrx-eco,timed_endpoints,118833
+vrx-eco,wire_length_um,1.44966e+06
