@@ -420,6 +420,27 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb $(FINAL_HOOKS)
 	$(ECO_FLOW) do-gds
 	test -s $(ECO_RESULTS)/6_final.def
 
+# release 1.0's synthesized netlist, stage databases, final netlist and DEF with their SHA-1, as its
+# release run recorded them (run 32): a release run of 1.1 builds 1.0 first and compares, so that 1.0
+# stays buildable. make released-sha1 writes the list from the released build
+RELEASED_SHA1 = signoff/release-1.0.sha1
+RELEASED_SHA1_FILES = synth/$(DESIGN).v $(addprefix flow/results/asap7/$(DESIGN)/base/,1_synth.odb \
+  2_1_floorplan.odb 2_2_floorplan_macro.odb 2_3_floorplan_tapcell.odb 2_floorplan.odb 3_1_place_gp_skip_io.odb \
+  3_2_place_iop.odb 3_3_place_gp.odb 3_4_place_resized.odb 3_place.odb 4_cts.odb 5_1_grt.odb 5_2_route.odb \
+  5_3_fillcell.odb 5_route.odb 6_final.odb 6_final.v 6_final.def)
+
+.PHONY: released-sha1 released-identity
+
+released-sha1: $(RELEASED_RESULTS)/6_final.gds
+	{ echo "# release 1.0's build files under build/$(DESIGN) and their SHA-1, written by make released-sha1"; \
+	  cd $(RELEASED_BUILD_DIR) && sha1sum $(RELEASED_SHA1_FILES); } > $(RELEASED_SHA1).new
+	mv $(RELEASED_SHA1).new $(RELEASED_SHA1)
+
+# every listed file must be there with its SHA-1; an empty list or a line out of format fails too
+released-identity: $(RELEASED_RESULTS)/6_final.gds
+	grep -v '^#' $(abspath $(RELEASED_SHA1)) | (cd $(RELEASED_BUILD_DIR) && sha1sum --strict --quiet -c -)
+	echo "released-identity: $$(grep -vc '^#' $(RELEASED_SHA1)) files of release 1.0 have their recorded SHA-1"
+
 # the expected differences from the released layout, for the change's sign-off configuration, written
 # again after every change of the patches or the stage
 eco-frozen: $(ECO_RESULTS)/6_final.gds
@@ -479,7 +500,10 @@ RELEASE ?= 0
 RECORD ?= 0
 SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
 SIGNOFF_STEPS = check-targets clock-report slvt-share sim-checks xcheck-crossing scan-shift xcheck-netlist \
-  pool-idle-netlist
+  pool-idle-netlist $(if $(filter 1,$(ECO)),$(if $(filter 1,$(RELEASE)),$(SIGNOFF_RELEASE_STEPS)))
+
+# a release run of 1.1 also shows that release 1.0 was built as released, and writes the hand-off
+SIGNOFF_RELEASE_STEPS = released-identity handoff
 
 # an own step that fails stays open where signoff/pending lists it as LEVEL/STEP, but not under the
 # release bars
