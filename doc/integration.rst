@@ -624,7 +624,14 @@ bit for bit.
 
 The Liberty model of each mode at each corner is written in a session of
 its own, from that mode's constraints with the ports' driving cells taken
-off, so that the chip's own drivers count. The models of full and lite
+off, so that the chip's own drivers count. In a timer session the driving
+cell stays on the ports after ``set_drive 0``: at the slow corner it adds
+19.4 ps at ``apb_clk`` and 48.4 ps at ``apb_psel``, and ``irq``'s hold path
+from ``apb_clk`` arrives at 775.0 ps with it and 750.7 ps without. The model
+of release 1.1's full mode at the slow corner (run 34's views) gives that
+arc 750.05 ps at zero input slew and its least load, so the model leaves the
+driving cell out; views written from the constraints with the driving cells
+removed before they were read came out byte for byte the same. The models of full and lite
 differ at every corner, because the core clock has another source and
 period, so each mode has its own; ``make handoff`` compares them and says
 so. The SPEF files are extracted with the kit's one set of RC rules. The
