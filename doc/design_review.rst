@@ -187,7 +187,8 @@ E12 come from that review, and every fix is part of the Atsugi-VRX interface
 specification, the design specification or the integration notes. The
 covering runs belong to the ECO. Run 34 is the sign-off of release 1.1's
 layout without the release bars, with every own check; its results stand
-in the last column.
+in the last column. Run 35, the release run under the release bars, rebuilt
+the same layout bit for bit and passed the same checks and runs.
 
 .. list-table::
    :header-rows: 1

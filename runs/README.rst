@@ -53,6 +53,7 @@ Run   Stage reached          Setup WNS Setup TNS Hold WNS Overflow  DRC   Area (
 32    final, change stage    0.0       0         0.0      1,484     0     44,722      ``32-release-1.0.1.rst``
 33    change of release 1.1  0.0       0         0.0      n/a       0     not kept    ``33-release-1.1-change.rst``
 34    sign-off of 1.1        0.0       0         0.0      n/a       0     not kept    ``34-release-1.1-signoff.rst``
+35    release run of 1.1     0.0       0         0.0      n/a       0     not kept    ``35-release-1.1.rst``
 ===== ====================== ========= ========= ======== ========= ===== =========== =============================
 
 Run 00 is the trial clock tree that the flow had before timing repair; its
@@ -67,7 +68,11 @@ in every mode at both corners before the final step, and the figures are
 the stage's own report after it (the ``eco:`` lines of its log); the
 whole sign-off command judged runs 26, 28 to 31. Runs 30 and 31 rebuilt the
 layout of run 29 bit for bit from clean checkouts with one ``make signoff``,
-and run 31 signed off release 1.0. Its figures are in the README.
+and run 31 signed off release 1.0. Its figures are in the README. Run 32
+repeated run 31 as release 1.0.1. Runs 33 and 34 built and signed off
+release 1.1, the change on release 1.0's routed database, whose figures are
+the change stage's; run 35, its release run, rebuilt release 1.0 and the
+change bit for bit from a clean checkout and signed off release 1.1.
 
 Run 22's clock figures, from ``make clock-report``
 on the final database with extracted parasitics, are:
