@@ -479,7 +479,16 @@ function-check:
 
 # continuous integration: make stops at the first step that fails, so the count is printed only
 # when every step has run and passed
-CI_STEPS = model-check function-check sim-checks prove-reset-crossing ci-flow scan-shift early equiv
+CI_STEPS = model-check function-check sim-checks prove-reset-crossing ci-flow scan-shift early equiv \
+  eco-function-check
+
+# release 1.1's patched copy: its configuration's bench, coverage, mutants and planted faults, the own
+# simulations of the copy and the reset handshake of its crossings; none needs a layout
+eco-function-check: $(ECO_SOURCE)/applied
+	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants,faults \
+	  --out $(ECO_BUILD_DIR)/signoff/function
+	$(MAKE) --no-print-directory sim-checks xcheck-crossing BUILD_DIR=$(ECO_BUILD_DIR) SIM_SOURCE=$(ECO_SOURCE) \
+	  MODE_SDC_DIR=$(ECO_SOURCE)/constraints
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) steps ran and passed: $(CI_STEPS)"
@@ -538,4 +547,4 @@ signoff-excerpt:
 	  > $(SIGNOFF_EXCERPT).new
 	mv $(SIGNOFF_EXCERPT).new $(SIGNOFF_EXCERPT)
 
-.PHONY: slvt-share model-check function-check ci signoff signoff-excerpt
+.PHONY: slvt-share model-check function-check eco-function-check ci signoff signoff-excerpt
