@@ -670,7 +670,11 @@ so in release 1.1's bench the ``interrupt`` run takes the place of
 ``mode_switch``, which the own mode-switch simulation runs on the same
 patched copy with its pulse monitor. The copy's vector generator leaves
 0x00C and 0x034 out of the addresses that ``random`` reads as unlisted,
-and the patched testbench reads the vectors that it writes.
+and the patched testbench reads the vectors that it writes. ``make ci``
+runs the checks of the patched copy that need no layout (``make
+eco-function-check``): the configuration's design, bench, coverage, mutant
+and fault checks, the own reset, mode-switch and idle pool simulations and
+the crossing reset handshake, about 10 minutes on 4 threads.
 
 .. list-table::
    :header-rows: 1
