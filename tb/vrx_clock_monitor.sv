@@ -5,8 +5,16 @@ module vrx_clock_monitor (
   input reset_n
 );
 
-  // half the pll period, less half a step of the 1 ps time grid
-  localparam real LEAST_PULSE_NS = 0.3385;
+  // half the pll period in force, less half a step of the 1 ps time grid
+  real pll_period_ns;
+  real least_pulse_ns;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", pll_period_ns))
+      pll_period_ns = 0.678;
+    least_pulse_ns = pll_period_ns / 2.0 - 0.0005;
+    $display("CLOCK least pulse %0.4f ns", least_pulse_ns);
+  end
 
   realtime last_rise = -1.0;
   realtime last_fall = -1.0;
@@ -22,7 +30,7 @@ module vrx_clock_monitor (
       if ($realtime - last_fall < least_low) begin
         least_low = $realtime - last_fall;
       end
-      if ($realtime - last_fall < LEAST_PULSE_NS) begin
+      if ($realtime - last_fall < least_pulse_ns) begin
         short_pulses = short_pulses + 1;
         $display("CLOCK SHORT low pulse of %0.3f ns ending at %0.3f ns", $realtime - last_fall, $realtime);
       end
@@ -36,7 +44,7 @@ module vrx_clock_monitor (
       if ($realtime - last_rise < least_high) begin
         least_high = $realtime - last_rise;
       end
-      if ($realtime - last_rise < LEAST_PULSE_NS) begin
+      if ($realtime - last_rise < least_pulse_ns) begin
         short_pulses = short_pulses + 1;
         $display("CLOCK SHORT high pulse of %0.3f ns ending at %0.3f ns", $realtime - last_rise, $realtime);
       end
