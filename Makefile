@@ -2,6 +2,25 @@ DESIGN = vrx
 DESIGN_TOP = vrx_top
 LANES ?= 3
 
+# speed grade 1600 (make GRADE=1600 ...): release 1.1's function at a core clock of 1.6 GHz in full,
+# placed and routed anew in a build folder of its own, from a copy of the sources with release 1.1's
+# patches in eco/ and the grade's in vrx1600/ applied
+GRADE ?=
+GRADE_BUILD_DIR = build/$(DESIGN)1600
+GRADE_SOURCE = $(GRADE_BUILD_DIR)/source
+GRADE_PATCHES = $(sort $(wildcard $(DESIGN)1600/*.patch))
+ifeq ($(GRADE),1600)
+BUILD_DIR ?= $(GRADE_BUILD_DIR)
+RTL_FILES ?= $(GRADE_SOURCE)/rtl/*.v
+FLOW_SDC_FILE ?= $(GRADE_SOURCE)/constraints/vrx_flow.sdc
+MODE_SDC_DIR ?= $(GRADE_SOURCE)/constraints
+SIM_SOURCE ?= $(GRADE_SOURCE)
+SIM_PERIOD_NS ?= 0.625
+FLOW_CONFIG ?= flow/vrx1600.mk
+else ifneq ($(GRADE),)
+$(error GRADE=$(GRADE): the only speed grade is 1600)
+endif
+
 BUILD_DIR ?= build/$(DESIGN)
 # release 1.1's engineering change builds here, from the released layout in build/$(DESIGN)
 ECO_BUILD_DIR ?= build/$(DESIGN)_eco
@@ -66,19 +85,23 @@ include tools/tools.mk
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
   FLOW_HOME=$(FLOW_HOME) \
   WORK_HOME=$(abspath $(FLOW_DIR)) \
   SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR)/vrx.v) \
   SDC_FILE=$(abspath $(FLOW_SDC_FILE)) \
-  DONT_USE_CELLS="$(FLOW_DONT_USE)"
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_GRADE_VARS)
 
-FLOORPLAN_HOOKS = flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl \
+# the grade's flow settings, which include the released ones, and the constraints of its change stage
+FLOW_CONFIG ?= flow/config.mk
+FLOW_GRADE_VARS = $(if $(GRADE),ECO_SDC_DIR=$(abspath $(MODE_SDC_DIR)) RELEASED_PINS_DEF=$(abspath $(ECO_RESULTS)/6_final.def))
+
+FLOORPLAN_HOOKS = $(sort flow/config.mk $(FLOW_CONFIG)) flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl $(if $(GRADE),flow/pins_released.tcl) \
   flow/clock_cells.tcl flow/pdn.tcl
 PLACE_HOOKS = flow/scan_stitch.tcl flow/scan_enable.tcl flow/place_repair.tcl flow/slack_report.tcl
 CTS_HOOKS = flow/cts_setup.tcl flow/cts_repair.tcl flow/clock_report.tcl tools/clock_trunk.tcl
 ROUTE_HOOKS = flow/route_setup.tcl flow/route_report.tcl flow/fill.tcl
-ECO_HOOKS = flow/eco_modes.tcl $(ECO_TCL) $(MODE_SDC_FILES)
+ECO_HOOKS = flow/eco_modes.tcl $(ECO_TCL) $(if $(GRADE),$(GRADE_SOURCE)/applied,$(MODE_SDC_FILES))
 FINAL_HOOKS = flow/final_setup.tcl
 
 synth: $(RESULTS)/1_synth.odb
@@ -98,9 +121,17 @@ final: $(RESULTS)/6_final.gds
 ifneq ($(abspath $(BUILD_DIR)),$(abspath $(ECO_BUILD_DIR)))
 # each stage starts from the saved database of the stage before
 $(RESULTS)/1_synth.odb: $(SYNTH_DIR)/vrx.v $(FLOW_SDC_FILE)
+ifeq ($(GRADE),)
 	$(FLOW) do-yosys-canonicalize do-yosys do-1_synth
+else
+# the grade's constraints source their neighbours from their own folder, which the flow's copy of
+# the first file is not in, so the copy only sources the file
+	$(FLOW) do-yosys-canonicalize do-yosys
+	echo 'source $(abspath $(FLOW_SDC_FILE))' > $(RESULTS)/1_2_yosys.sdc
+	$(FLOW) do-1_synth
+endif
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_HOOKS)
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_HOOKS) $(if $(GRADE),| released-1.1)
 	$(FLOW) do-floorplan
 
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_HOOKS)
@@ -125,6 +156,12 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(FINAL_HOOKS)
 	$(FLOW) do-gds
 	test -s $(RESULTS)/6_final.def
 endif
+
+# the speed grade takes its pins from release 1.1's final layout, which a make call without the grade
+# builds, with release 1.0 before it
+.PHONY: released-1.1
+released-1.1:
+	$(MAKE) --no-print-directory eco-final GRADE=
 
 # layout picture
 
@@ -291,7 +328,7 @@ endif
 TIMING_SPEF_SLOW ?= $(SIGNOFF_RUN)/parasitics/SS.spef
 TIMING_SPEF_FAST ?= $(SIGNOFF_RUN)/parasitics/FF.spef
 TIMING_SPEF_SOURCE ?= extracted by the sign-off command in $(SIGNOFF_RUN)
-TIMING_EXCERPT = signoff/reports/$(DESIGN).timing
+TIMING_EXCERPT = signoff/reports/$(LEVEL).timing
 
 .PHONY: timing-reports
 timing-reports: $(RESULTS)/6_final.gds
@@ -351,7 +388,7 @@ EARLY_OUT = $(BUILD_DIR)/signoff/early
 early: $(RESULTS)/3_place.odb
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/early_def.tcl RUN_LOG_NAME_STEM=early_def \
 	  EARLY_ODB=$(abspath $(RESULTS)/3_place.odb) EARLY_DEF=$(abspath $(EARLY_DEF))
-	signoff run signoff/$(DESIGN).toml --early $(EARLY_DEF) --out $(EARLY_OUT)
+	signoff run signoff/$(LEVEL).toml --early $(EARLY_DEF) --out $(EARLY_OUT)
 
 # engineering change of release 1.1 on the released layout: the frozen RTL, testbench, constraints and
 # vector generator are copied with the patches in eco/ applied, the vectors are written again, and the
@@ -374,7 +411,10 @@ ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" \
   ECO_SDC_DIR=$(abspath $(ECO_SOURCE))/constraints
 
-.PHONY: eco-source eco-synth eco-route eco-final eco-frozen
+.PHONY: eco-source eco-synth eco-route eco-final eco-frozen grade-source
+
+# the speed grade's copy of the sources
+grade-source: $(GRADE_SOURCE)/applied
 
 eco-source: $(ECO_SOURCE)/applied
 
@@ -384,19 +424,27 @@ eco-route: $(ECO_RESULTS)/5_route.odb
 
 eco-final: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_SOURCE)/applied: $(ECO_PATCHES) $(RTL_FILES) $(wildcard rtl/models/*.v tb/* constraints/*.sdc model/*.py)
+# the speed grade's copy takes release 1.1's patches, then its own
+SOURCE_PATCHES = $(ECO_PATCHES)
+$(GRADE_SOURCE)/applied: SOURCE_PATCHES = $(ECO_PATCHES) $(GRADE_PATCHES)
+$(GRADE_SOURCE)/applied: $(GRADE_PATCHES)
+
+$(ECO_SOURCE)/applied $(GRADE_SOURCE)/applied: $(ECO_PATCHES) $(wildcard rtl/*.v rtl/models/*.v tb/* constraints/*.sdc model/*.py)
 	test -n "$(ECO_PATCHES)" || { echo "eco: no patches in eco/"; exit 1; }
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)/tests
-	cp -r rtl tb constraints model $(ECO_SOURCE)/
-	cp -r tests/cases $(ECO_SOURCE)/tests/
-	for patch in $(ECO_PATCHES); do \
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	mkdir -p $(@D)/tests
+	cp -r rtl tb constraints model $(@D)/
+	cp -r tests/cases $(@D)/tests/
+	for patch in $(SOURCE_PATCHES); do \
 	  echo "eco: $$patch"; \
-	  patch -p1 --no-backup-if-mismatch -s -d $(ECO_SOURCE) < $$patch || exit 1; \
+	  patch -p1 --no-backup-if-mismatch -s -d $(@D) < $$patch || exit 1; \
 	done
-	cd $(ECO_SOURCE) && python3 model/gen_cases.py --out tests/cases > /dev/null
+	cd $(@D) && python3 model/gen_cases.py --out tests/cases > /dev/null
 	touch $@
+
+$(GRADE_SOURCE)/constraints/%.sdc: $(GRADE_SOURCE)/applied
+	test -f $@
 
 # the released layout's scan chains on the new netlist
 $(ECO_SYNTH_DIR)/vrx_scan.v: $(ECO_SYNTH_DIR)/vrx.v $(RELEASED_RESULTS)/6_final.gds flow/eco_netlist.py
@@ -440,6 +488,29 @@ released-sha1: $(RELEASED_RESULTS)/6_final.gds
 released-identity: $(RELEASED_RESULTS)/6_final.gds
 	grep -v '^#' $(abspath $(RELEASED_SHA1)) | (cd $(RELEASED_BUILD_DIR) && sha1sum --strict --quiet -c -)
 	echo "released-identity: $$(grep -vc '^#' $(RELEASED_SHA1)) files of release 1.0 have their recorded SHA-1"
+
+# release 1.1's synthesized and scan netlists, its databases from the change on, final netlist and DEF
+# with their SHA-1, as its release run recorded them (run 35): the speed grade's release run builds
+# release 1.1 and compares. make eco-sha1 writes the list from the change's build
+ECO_SHA1 = signoff/release-1.1.sha1
+ECO_SHA1_FILES = synth/$(DESIGN).v synth/$(DESIGN)_scan.v $(addprefix flow/results/asap7/$(DESIGN)/base/,5_5_eco_change.odb \
+  5_route.odb 6_1_fill.odb 6_final.odb 6_final.v 6_final.def)
+
+.PHONY: eco-sha1 eco-identity
+
+eco-sha1: $(ECO_RESULTS)/6_final.gds
+	{ echo "# release 1.1's build files under build/$(DESIGN)_eco and their SHA-1, written by make eco-sha1"; \
+	  cd $(ECO_BUILD_DIR) && sha1sum $(ECO_SHA1_FILES); } > $(ECO_SHA1).new
+	mv $(ECO_SHA1).new $(ECO_SHA1)
+
+eco-identity: $(ECO_RESULTS)/6_final.gds
+	grep -v '^#' $(abspath $(ECO_SHA1)) | (cd $(ECO_BUILD_DIR) && sha1sum --strict --quiet -c -)
+	echo "eco-identity: $$(grep -vc '^#' $(ECO_SHA1)) files of release 1.1 have their recorded SHA-1"
+
+# both releases, from a make call without the speed grade
+.PHONY: releases-identity
+releases-identity:
+	$(MAKE) --no-print-directory released-identity eco-identity GRADE=
 
 # the expected differences from the released layout, for the change's sign-off configuration, written
 # again after every change of the patches or the stage
@@ -500,25 +571,28 @@ ci: $(CI_STEPS)
 # writes the run's figures to runs/signoff.csv in place of comparing them
 # ECO=1 signs off release 1.1, the engineering change built on the released layout, with its own
 # configuration, and runs the own checks on the change's build and patched sources
-SIGNOFF_NAME = $(if $(filter 1,$(ECO)),$(DESIGN)_eco,$(DESIGN))
-SIGNOFF_OUT = build/signoff/$(if $(filter 1,$(ECO)),$(DESIGN)-eco,$(DESIGN))
+# GRADE=1600 signs off the speed grade, a layout of its own, with its own configuration and level
+LEVEL = $(DESIGN)$(GRADE)
+SIGNOFF_NAME = $(if $(filter 1,$(ECO)),$(DESIGN)_eco,$(LEVEL))
+SIGNOFF_OUT = build/signoff/$(if $(filter 1,$(ECO)),$(DESIGN)-eco,$(LEVEL))
 SIGNOFF_RESULTS = $(if $(filter 1,$(ECO)),$(ECO_RESULTS),$(RESULTS))
 SIGNOFF_STEP_VARS = $(if $(filter 1,$(ECO)),BUILD_DIR=$(ECO_BUILD_DIR) SIM_SOURCE=$(ECO_SOURCE) \
   MODE_SDC_DIR=$(ECO_SOURCE)/constraints)
 RELEASE ?= 0
 RECORD ?= 0
 SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
-SIGNOFF_STEPS = check-targets clock-report slvt-share sim-checks xcheck-crossing scan-shift xcheck-netlist \
-  pool-idle-netlist $(if $(filter 1,$(ECO)),$(if $(filter 1,$(RELEASE)),$(SIGNOFF_RELEASE_STEPS)))
+SIGNOFF_STEPS = check-targets clock-report slvt-share xcheck mode-switch pool-idle xcheck-crossing scan-shift xcheck-netlist \
+  pool-idle-netlist $(if $(filter 1,$(ECO))$(GRADE),$(if $(filter 1,$(RELEASE)),$(SIGNOFF_RELEASE_STEPS)))
 
-# a release run of 1.1 also shows that release 1.0 was built as released, and writes the hand-off
-SIGNOFF_RELEASE_STEPS = released-identity handoff
+# a release run of 1.1 also shows that release 1.0 was built as released, and one of the speed grade
+# that release 1.1 was too, and each writes the hand-off
+SIGNOFF_RELEASE_STEPS = $(if $(GRADE),releases-identity,released-identity) handoff
 
 # an own step that fails stays open where signoff/pending lists it as LEVEL/STEP, but not under the
 # release bars
-SIGNOFF_LEVEL = $(if $(filter 1,$(ECO)),$(DESIGN)-eco,$(DESIGN))
+SIGNOFF_LEVEL = $(if $(filter 1,$(ECO)),$(DESIGN)-eco,$(LEVEL))
 
-signoff: $(SIGNOFF_RESULTS)/6_final.gds
+signoff: $(SIGNOFF_RESULTS)/6_final.gds $(if $(GRADE),released-1.1)
 	status=0; \
 	signoff run signoff/$(SIGNOFF_NAME).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) || status=1; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -538,12 +612,12 @@ signoff: $(SIGNOFF_RESULTS)/6_final.gds
 # repository, with the duration of each timer session against its time-out:
 # make signoff-excerpt SIGNOFF_RUN=build/signoff/vrx TITLE="..."
 SIGNOFF_RUN ?= $(SIGNOFF_OUT)
-SIGNOFF_EXCERPT ?= signoff/reports/$(DESIGN).txt
+SIGNOFF_EXCERPT ?= signoff/reports/$(LEVEL).txt
 
 signoff-excerpt:
 	test -n "$(TITLE)"
 	mkdir -p $(dir $(SIGNOFF_EXCERPT))
-	python3 flow/signoff_excerpt.py $(SIGNOFF_RUN)/report.json --title "$(TITLE)" --config signoff/$(DESIGN).toml \
+	python3 flow/signoff_excerpt.py $(SIGNOFF_RUN)/report.json --title "$(TITLE)" --config signoff/$(LEVEL).toml \
 	  > $(SIGNOFF_EXCERPT).new
 	mv $(SIGNOFF_EXCERPT).new $(SIGNOFF_EXCERPT)
 

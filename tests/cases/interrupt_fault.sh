@@ -1,9 +1,19 @@
 #!/bin/sh
 # deliberate test bug: plants one fault of the release 1.1 interrupt in the patched copy of the RTL,
-# for the faults check of the change's sign-off configuration
+# for the faults check of the change's sign-off configuration, or with 1600 after the fault's name
+# in the speed grade's copy
 set -e
-file=build/vrx_eco/source/rtl/vrx_regs.v
-make --no-print-directory eco-source > /dev/null
+case "$2" in
+  "")
+    file=build/vrx_eco/source/rtl/vrx_regs.v
+    make --no-print-directory eco-source > /dev/null ;;
+  1600)
+    file=build/vrx1600/source/rtl/vrx_regs.v
+    make --no-print-directory grade-source GRADE=1600 > /dev/null ;;
+  *)
+    echo "interrupt_fault: no speed grade $2" >&2
+    exit 2 ;;
+esac
 cp "$file" "$file.clean"
 case "$1" in
   event_lost)

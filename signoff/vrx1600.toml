@@ -1,0 +1,210 @@
+include = "signoff/vrx1600.limits.toml"
+name = "vrx1600"
+design = "vrx1600/design.json"
+
+# the constraint audits of the released layout took up to 47 minutes of a 60-minute time-out (run 30);
+# 3 gives every tool three times its time-out
+patience = 3
+
+# speed grade 1600: release 1.1's function, placed and routed anew at a core clock of 1.6 GHz in full
+[vars]
+build = "build/vrx1600"
+release11 = "build/vrx_eco"
+
+[files]
+synth = "$build/synth/vrx.v"
+def = "$build/flow/results/asap7/vrx/base/6_final.def"
+gds = "$build/flow/results/asap7/vrx/base/6_final.gds"
+
+# modes, the main one first
+[[mode]]
+name = "full"
+sdc = ["$build/source/constraints/vrx_full.sdc"]
+
+[[mode]]
+name = "lite"
+sdc = ["$build/source/constraints/vrx_lite.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["$build/source/constraints/vrx_shift.sdc"]
+
+# port timing in scan shift, where the tester drives and strobes every data port on scan_clk
+[[timing.port]]
+name = "rx*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "apb_p*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+# kit srams, with the project's simulation models
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+# fifo pointers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingest*.write_gray", "u_ingest*.read_gray", "u_tile.u_fifo.write_gray", "u_tile.u_fifo.read_gray"]
+reason = "Gray-coded pointers of the ingest and tile fifos"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tile.u_master.error_gray"]
+reason = "Gray-coded count of AXI error responses"
+
+# crossing resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["*.u_xing_reset.a_request", "*.u_xing_reset.b_request", "*.u_xing_reset.b_acknowledge"]
+reason = "reset handshake of each crossing, whose levels are held until the other side has answered them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clocks.u_core_reset_sync3", "u_clocks.u_mac_reset_sync.sync_stage1", "u_clocks.u_fab_reset_sync.sync_stage1", "u_clocks.u_apb_reset_sync.sync_stage1"]
+reason = "root reset of a domain into the partner side of each crossing that it touches"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_mac_n", "rst_fab_n", "rst_apb_n"]
+reason = "outside pins, each synchronized at its clock's root, and rst_core_n also clears the core clock mux select flops"
+
+# core clock mux
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_clk_sel"]
+gated_by = ["u_clocks.u_pll_select1", "u_clocks.u_serdes_select1"]
+reason = "outside pin that changes only while ingest is paused. A select flop samples it together with the other source's enable, and the status register samples it alone"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clocks.u_pll_select1", "u_clocks.u_serdes_select1"]
+to = ["u_clocks.u_serdes_select0", "u_clocks.u_pll_select0"]
+gated_by = ["core_clk_sel"]
+reason = "each source's enable into the other source's select flops, sampled together with the select"
+
+[[crossing]]
+scheme = "other"
+from = ["u_clocks.u_pll_select1", "u_clocks.u_serdes_select1"]
+to = ["u_clocks.u_core_mux"]
+reason = "the enable of the source that is not selected changes only in a switch and while its own clock is low, which the SDC checks against that clock at the mux"
+
+# register interface
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.interrupt_level"]
+gated_by = ["u_regs.u_xing_reset.a_state*"]
+reason = "level of the interrupt, a flop on the core clock, into the two-flop synchronizer on apb_clk whose output is irq; the apb side's hold of the register crossing, a state of its reset handshake on apb_clk, clears both stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request_toggle", "u_regs.acknowledge_toggle"]
+reason = "request and acknowledge toggles of a register access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.request_address", "u_regs.request_data", "u_regs.request_write", "u_regs.response_data"]
+reason = "held from the request toggle until the acknowledge, and read only after the toggle is synchronized"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.port_enable"]
+reason = "port enable bits, applied by the mac side at a frame boundary"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement; test_mode is 0 in functional use and only opens the clock gates and selects scan_clk"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_awsize", "axi_awburst"]
+reason = "every burst is INCR with 32-byte beats; the aligned low address bits and the upper length bits come from registers that stay zero, so they are no constant outputs in the netlist"
+
+# surviving mutants of the clock gates and pool macros, caught by the idle pool simulation of the
+# grade's copy, which each fault's RTL reaches through the copy made again
+[[fault]]
+patch = "tests/cases/mutant25_bank_gate_open.patch"
+build = "make grade-source GRADE=1600"
+command = "make pool-idle GRADE=1600"
+says = "POOL FAIL bank 0: gated clock pulsed in idle cycles"
+
+[[fault]]
+patch = "tests/cases/mutant25_register_gate_open.patch"
+build = "make grade-source GRADE=1600"
+command = "make pool-idle GRADE=1600"
+says = "POOL FAIL gated clock pulsed with its enable low in vrx_tb.dut.u_regs.u_bank_gate"
+
+[[fault]]
+patch = "tests/cases/mutant27_macro_enable_idle.patch"
+build = "make grade-source GRADE=1600"
+command = "make pool-idle GRADE=1600"
+says = "POOL FAIL bank 3: macro enabled in idle cycles"
+
+# a tile writer that is slow at line rate, caught by the latency bound
+[[fault]]
+patch = "tests/cases/latency_slow_writer.patch"
+build = "make grade-source GRADE=1600"
+fails = "bench"
+
+# the interrupt: an event that sets no bit, a write of 1 that clears nothing, irq without its enable
+[[fault]]
+name = "interrupt_event_lost"
+build = "sh tests/cases/interrupt_fault.sh event_lost 1600"
+fails = "bench"
+
+[[fault]]
+name = "interrupt_clear_lost"
+build = "sh tests/cases/interrupt_fault.sh clear_lost 1600"
+fails = "bench"
+
+[[fault]]
+name = "interrupt_enable_ignored"
+build = "sh tests/cases/interrupt_fault.sh enable_ignored 1600"
+fails = "bench"
+
+# release 1.1's layout, whose place on the chip the grade takes
+[frozen]
+start = "$release11/flow/results/asap7/vrx/base/6_final.def"
+keep = ["outline", "pins", "pin_order"]
+reason = "a new layout of release 1.1's function at 1.6 GHz, which must drop into release 1.1's place: the same die and core, and every pin with its shape, layer, edge and order"
