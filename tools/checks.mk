@@ -5,6 +5,8 @@ SIM_THREADS ?= 4
 CHECK_DIR = $(BUILD_DIR)/checks
 # the sources of the simulations: the project's, or a patched copy of them
 SIM_SOURCE ?= .
+# the core pll period of the simulations, the speed grade's where it is built
+SIM_PERIOD_NS ?= 0.678
 SIM_TB = $(SIM_SOURCE)/tb
 SIM_CELLS = $(SIM_TB)/asap7_cells.v
 SIM_CASES = $(if $(filter .,$(SIM_SOURCE)),,+cases=$(SIM_SOURCE)/tests/cases/)
@@ -26,7 +28,7 @@ xcheck:
 mode-switch:
 	mkdir -p $(CHECK_DIR)
 	$(POPPY) sim --top vrx_tb --threads $(SIM_THREADS) $(SIM_RTL) $(SIM_TB)/vrx_tb.sv $(SIM_TB)/vrx_clock_monitor.sv \
-	  +test=mode_switch +period_ns=0.678 $(SIM_CASES) > $(CHECK_DIR)/mode_switch.log 2>&1 || { tail -20 $(CHECK_DIR)/mode_switch.log; exit 1; }
+	  +test=mode_switch +period_ns=$(SIM_PERIOD_NS) $(SIM_CASES) > $(CHECK_DIR)/mode_switch.log 2>&1 || { tail -20 $(CHECK_DIR)/mode_switch.log; exit 1; }
 	grep -E '^(BENCH|CLOCK)' $(CHECK_DIR)/mode_switch.log
 	grep -qx 'BENCH PASS' $(CHECK_DIR)/mode_switch.log
 	grep -qE '^CLOCK PULSES [1-9][0-9]* judged, 0 short' $(CHECK_DIR)/mode_switch.log
@@ -38,7 +40,7 @@ BENCH_ARGS ?=
 bench-case:
 	mkdir -p $(CHECK_DIR)
 	$(POPPY) sim --top vrx_tb --threads $(SIM_THREADS) $(SIM_RTL) $(SIM_TB)/vrx_tb.sv \
-	  +test=$(CASE) +period_ns=0.678 $(SIM_CASES) $(BENCH_ARGS) > $(CHECK_DIR)/bench_$(CASE).log 2>&1 || { tail -20 $(CHECK_DIR)/bench_$(CASE).log; exit 1; }
+	  +test=$(CASE) +period_ns=$(SIM_PERIOD_NS) $(SIM_CASES) $(BENCH_ARGS) > $(CHECK_DIR)/bench_$(CASE).log 2>&1 || { tail -20 $(CHECK_DIR)/bench_$(CASE).log; exit 1; }
 	grep -E '^(test |FIGURE|LATENCY|ERROR|BENCH)' $(CHECK_DIR)/bench_$(CASE).log
 	test "$$(tail -n 1 $(CHECK_DIR)/bench_$(CASE).log)" = 'BENCH PASS'
 
@@ -54,7 +56,7 @@ pool-idle:
 	  log=$(CHECK_DIR)/pool_idle.$$name.log; \
 	  echo "pool-idle: $$name"; \
 	  $(POPPY) sim --top vrx_tb --threads $(SIM_THREADS) $(SIM_RTL) $(SIM_TB)/vrx_tb.sv $(SIM_TB)/vrx_pool_monitor.sv \
-	    +test=$$name +period_ns=0.678 $(SIM_CASES) > $$log 2>&1 || { tail -20 $$log; status=1; }; \
+	    +test=$$name +period_ns=$(SIM_PERIOD_NS) $(SIM_CASES) > $$log 2>&1 || { tail -20 $$log; status=1; }; \
 	  grep -E '^(BENCH|POOL)' $$log; \
 	  grep -qx 'BENCH PASS' $$log && grep -q '^POOL PASS' $$log || { echo "pool-idle: $$name failed"; status=1; }; \
 	done; \
@@ -126,7 +128,7 @@ pool-idle-netlist: netlist-cells
 	python3 $(SIM_TB)/pool_monitor_bind.py $(POOL_NETLIST) --out $(CHECK_DIR)/pool_bind.sv
 	for name in $(POOL_NETLIST_CASES); do \
 	  $(NETLIST_SIM) --top vrx_tb +define+VRX_POOL_NETLIST $(SIM_TB)/vrx_tb.sv $(SIM_TB)/vrx_pool_monitor.sv $(CHECK_DIR)/pool_bind.sv \
-	    +test=$$name +period_ns=0.678 $(SIM_CASES) > $(CHECK_DIR)/pool_netlist.$$name.log 2>&1 & \
+	    +test=$$name +period_ns=$(SIM_PERIOD_NS) $(SIM_CASES) > $(CHECK_DIR)/pool_netlist.$$name.log 2>&1 & \
 	done; \
 	wait
 	status=0; \

@@ -3,22 +3,27 @@
 
 ECO_CHANGE_TCL = tools/eco_change.tcl
 
-# synthesis of the copy, with the release's script and settings; it runs in the copy, so that its
-# constraints read the patched files beside them
+# synthesis of a patched copy, release 1.1's or the speed grade's, with the release's script and
+# settings; it runs in the copy, so that its constraints read the patched files beside them
+$(ECO_SYNTH_DIR)/vrx.v: COPY_SOURCE = $(ECO_SOURCE)
 $(ECO_SYNTH_DIR)/vrx.v: $(ECO_SOURCE)/applied $(RELEASED_BUILD_DIR)/synth/settings tools/synth.tcl
-	mkdir -p $(ECO_SYNTH_DIR)
-	cd $(ECO_SOURCE) && \
-	SYNTH_DIR=$(abspath $(ECO_SYNTH_DIR)) \
+$(GRADE_BUILD_DIR)/synth/vrx.v: COPY_SOURCE = $(GRADE_SOURCE)
+$(GRADE_BUILD_DIR)/synth/vrx.v: $(GRADE_SOURCE)/applied $(GRADE_BUILD_DIR)/synth/settings tools/synth.tcl
+
+$(ECO_SYNTH_DIR)/vrx.v $(GRADE_BUILD_DIR)/synth/vrx.v:
+	mkdir -p $(@D)
+	cd $(COPY_SOURCE) && \
+	SYNTH_DIR=$(abspath $(@D)) \
 	SYNTH_THREADS=$(SYNTH_THREADS) \
 	SYNTH_LIB_FILES="$(SYNTH_LIB_FILES)" \
 	SYNTH_MACRO_LIB_FILES="$(MACRO_LIB_FILES)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	SYNTH_RTL_FILES="$$(ls $(abspath $(ECO_SOURCE))/rtl/*.v | tr '\n' ' ')" \
+	SYNTH_RTL_FILES="$$(ls $(abspath $(COPY_SOURCE))/rtl/*.v | tr '\n' ' ')" \
 	SYNTH_SDC=constraints/$(notdir $(SDC_FILE)) \
 	SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
 	LANES=$(LANES) \
-	$(GATESYN) --run-record $(abspath $(ECO_SYNTH_DIR))/run.json $(CURDIR)/tools/synth.tcl \
-	  > $(abspath $(ECO_SYNTH_DIR))/synth.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
-	! grep -E '^Warning: \[SDC-002\]' $(ECO_SYNTH_DIR)/synth.log | grep -v 'set_disable_inferred_clock_gating'
-	grep -E '^Note: \[FLOW-040\]' $(ECO_SYNTH_DIR)/synth.log
-	tail -1 $(ECO_SYNTH_DIR)/units.tsv
+	$(GATESYN) --run-record $(abspath $(@D))/run.json $(CURDIR)/tools/synth.tcl \
+	  > $(abspath $(@D))/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	! grep -E '^Warning: \[SDC-002\]' $(@D)/synth.log | grep -v 'set_disable_inferred_clock_gating'
+	grep -E '^Note: \[FLOW-040\]' $(@D)/synth.log
+	tail -1 $(@D)/units.tsv

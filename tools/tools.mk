@@ -11,8 +11,9 @@ ECO_TCL = tools/eco.tcl
 # the constraints source the sign-off command's helpers from here
 SYNTH_SDC_DIR ?= /opt/signoff
 
-# synthesis of the released sources, which a build folder of the engineering change leaves to tools/eco.mk
-ifneq ($(abspath $(BUILD_DIR)),$(abspath $(ECO_BUILD_DIR)))
+# synthesis of the released sources, which the build folders of the engineering change and of the
+# speed grade leave to tools/eco.mk
+ifeq ($(filter $(abspath $(BUILD_DIR)),$(abspath $(ECO_BUILD_DIR) $(GRADE_BUILD_DIR))),)
 # synthesis
 $(SYNTH_DIR)/vrx.v: $(RTL_FILES) $(SDC_FILES) $(SYNTH_DIR)/settings tools/synth.tcl
 	mkdir -p $(SYNTH_DIR)
