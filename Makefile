@@ -6,7 +6,7 @@ LANES ?= 3
 # placed and routed anew in a build folder of its own, from a copy of the sources with release 1.1's
 # patches in eco/ and the grade's in vrx1600/ applied
 GRADE ?=
-GRADE_BUILD_DIR = build/$(DESIGN)1600
+GRADE_BUILD_DIR ?= build/$(DESIGN)1600
 GRADE_SOURCE = $(GRADE_BUILD_DIR)/source
 GRADE_PATCHES = $(sort $(wildcard $(DESIGN)1600/*.patch))
 ifeq ($(GRADE),1600)

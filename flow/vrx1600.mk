@@ -4,10 +4,9 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # floorplan: the pins of release 1.1's final layout, whose design exchange file the make call names
 export POST_MACRO_PLACE_TCL = $(HOOKS)/pins_released.tcl
 
-# placement and every repair: slew fixed to 30% of Liberty's 320 ps, since the long strip wires of
-# run 37 (crossbar, clock gate enables) got repeaters of x3 and x4 with 100 to 140 ps slew
-export SLEW_MARGIN = 70
-
 # clock trees: a clock gate copy for each further 50 um of its registers, so that a gate leads a
 # shallower subtree, takes its clock later and leaves its enable more of the cycle
 export CLOCK_GATE_SPAN = 50
+
+# the place-and-route tool's own settings for the grade
+include $(TOOL_HOOKS)/vrx1600.mk
