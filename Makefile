@@ -545,13 +545,36 @@ model-check:
 SIGNOFF_THREADS ?= 4
 
 function-check:
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants \
+	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants$(if $(GRADE),$(comma)faults) \
 	  --out $(BUILD_DIR)/signoff/function
 
 # continuous integration: make stops at the first step that fails, so the count is printed only
 # when every step has run and passed
 CI_STEPS = model-check function-check sim-checks prove-reset-crossing ci-flow scan-shift early equiv \
-  eco-function-check
+  eco-function-check grade-ci
+
+comma = ,
+
+# the speed grade: its configuration's checks that need no layout, its own simulations at 0.625 ns, then
+# its flow to GDS from release 1.1's pins with the floorplan, scan, constraint, clock and SLVT checks,
+# the scan shift, the early sign-off and the equivalence; a step that fails stays open where
+# signoff/pending lists it as vrx1600/STEP
+GRADE_CI_STEPS = function-check xcheck mode-switch pool-idle xcheck-crossing ci-flow scan-shift early equiv
+
+grade-ci:
+	$(MAKE) --no-print-directory released-1.1
+	$(MAKE) --no-print-directory grade-source GRADE=1600
+	status=0; \
+	for step in $(GRADE_CI_STEPS); do \
+	  $(MAKE) --no-print-directory $$step GRADE=1600 && continue; \
+	  if grep -q "^$(DESIGN)1600/$$step\b" $(PENDING); then \
+	    echo "grade-ci: $$step failed, open in $(PENDING)"; \
+	  else \
+	    echo "grade-ci: $$step failed"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # release 1.1's patched copy: its configuration's bench, coverage, mutants and planted faults, the own
 # simulations of the copy and the reset handshake of its crossings; none needs a layout
@@ -621,4 +644,4 @@ signoff-excerpt:
 	  > $(SIGNOFF_EXCERPT).new
 	mv $(SIGNOFF_EXCERPT).new $(SIGNOFF_EXCERPT)
 
-.PHONY: slvt-share model-check function-check eco-function-check ci signoff signoff-excerpt
+.PHONY: slvt-share model-check function-check eco-function-check grade-ci ci signoff signoff-excerpt

@@ -35,21 +35,26 @@ if {[llength $port_loads] == 1 && [regexp {^BUF} [[[[lindex $port_loads 0] getIn
 }
 
 # the timing-driven placement has already buffered the enable, tree upon tree, so those buffers and
-# inverter pairs go and every enable pin returns to the root net
+# inverter pairs go and every enable pin returns to the root net. Clock inverters count as inverters,
+# since a CKINVDCx16 left in place behind a removed inverter gave half the scan flops of run 39 an
+# inverted enable, and a pin behind an odd number of inverters stops the step
 set old_buffers {}
 set enable_pins {}
-set queue [list $scan_enable]
+set queue [list $scan_enable 0]
 while {[llength $queue] > 0} {
-  set net [lindex $queue 0]
-  set queue [lrange $queue 1 end]
+  lassign $queue net inverted
+  set queue [lrange $queue 2 end]
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
       lappend old_buffers $inst
-      lappend queue [[$inst findITerm Y] getNet]
+      lappend queue [[$inst findITerm Y] getNet] [expr {$inverted ^ [regexp {INV} $master]}]
+    } elseif {$inverted} {
+      error "scan enable tree: [$inst getName]/[[$iterm getMTerm] getName] lies behind an odd number of inverters"
     } else {
       lappend enable_pins $iterm
     }
