@@ -132,6 +132,38 @@ puts "clock tree setup: trees skip $skipped"
 # of the gate with the same enable, test enable and clock, so that the tree reaches each group
 # before its gate. The copies are placed amid their loads below, like the gates
 set gate_span [ord::microns_to_dbu $::env(CLOCK_GATE_SPAN)]
+
+# with CLOCK_GATE_LOADS, a group of more loads is halved across its longer side until each part has
+# at most that many, since a copy with over a thousand registers led the deepest subtree of the tree
+# and every other branch was delayed to meet it (run 41)
+proc split_groups {groups limit} {
+  set parts {}
+  foreach group $groups {
+    if {[llength $group] <= $limit} {
+      lappend parts $group
+      continue
+    }
+    set xs {}
+    set ys {}
+    set items {}
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+      lappend items [list $iterm $x $y]
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set sorted {}
+    foreach item [lsort -integer -index $axis $items] {
+      lappend sorted [lindex $item 0]
+    }
+    set half [expr {[llength $sorted] / 2}]
+    lappend parts {*}[split_groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] $limit]
+  }
+  return $parts
+}
 set copies 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match {ICG*} [[$inst getMaster] getName]]} {
@@ -160,6 +192,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend group $iterm
   }
   lappend groups $group
+  if {[info exists ::env(CLOCK_GATE_LOADS)] && $::env(CLOCK_GATE_LOADS) > 0} {
+    set groups [split_groups $groups $::env(CLOCK_GATE_LOADS)]
+  }
   set index 0
   foreach group [lrange $groups 1 end] {
     incr index
