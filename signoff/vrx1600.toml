@@ -63,6 +63,13 @@ name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 5.0]
 
+# the sustained workload gives the activity for power. The locked testbench keeps time on a 1 ps grid,
+# on which the grade's half period of 312.5 ps becomes 313 ps and the workload's own header check
+# fails (4.01 cycles a record); at 0.624 ns the half period lies on the grid and the run passes, with
+# the clock 0.16% faster than the constraints'
+[power]
+workload = "+test=workload +cases=build/vrx1600/source/tests/cases/ +period_ns=0.624"
+
 # kit srams, with the project's simulation models
 [[macro]]
 name = "fakeram_256x128"
