@@ -324,3 +324,167 @@ the same layout bit for bit and passed the same checks and runs.
        stated edge.
      - the four-state reset simulation with ``irq`` and the ``interrupt``
        run (resets), in run 34
+
+Speed grade 1600
+================
+
+The faster speed grade, which the Atsugi-VRX design specification plans in
+its section Speed grade 1600, was reviewed twice. Findings G1 to G5 come from
+the review of the grade's plan and limits before the specification's section
+was written, and each fix is part of the locked limits or of that section.
+Findings H1 to H12 come from a second reading, before any change to the RTL,
+of the specification's section, the grade's locked limits, its constraints
+patch and its sign-off configuration. It worked cases through the cycle
+budgets, the crossing bound in every mode, the throughput at both core
+clocks, the reset lengths, the clock tree limits and the build of the grade
+beside releases 1.0 and 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The crossing bound of 0.625 ns applies in ``lite`` too and does not
+       scale with the core uncertainty. Release 1.1's worst bounded path,
+       ``u_regs.request_address[3]`` to ``u_regs.port_enable[1]``, has
+       +31.6 ps at 0.678 ns in both modes, so -21.4 ps at 0.625 ns, and it
+       is mostly wire.
+     - serious
+     - One bound of 0.625 ns in every mode. The bounded crossings are one
+       group of the paths to shorten, this path by name.
+     - the sign-off slack check of ``vrx1600`` in ``full`` and ``lite``, and
+       the path's slack in the run records
+   * - G2
+     - The budget between distant tree branches was 9 ps optimistic, since
+       the 49 ps lost under derate comes off it too. A crossbar strip
+       crossing built to 370 ps ends at about -9 ps.
+     - moderate
+     - 360 ps for a strip crossing of the crossbar.
+     - placed and routed timing at SS in ``full``, worst crossbar path in
+       the run records
+   * - G3
+     - ``cells = 160000`` lets synthesis reach 1.5 times it, and the SerDes
+       and ``lite`` core uncertainty of 37.2 ps lay 0.04 ps under 3% of
+       1.2412 ns.
+     - moderate
+     - Uncertainty of at least 37.24 ps. ``cells`` stays a ceiling at twice
+       the planned count, and the synthesized count is recorded in every
+       run.
+     - the sign-off sdc and size checks of ``vrx1600``
+   * - G4
+     - The die-area goal alone let the outline and the pins move: a die of
+       580.0 x 114.05 um has 66,149 um2, and a pin script run again could
+       move ``axi_*`` by 20 um.
+     - serious
+     - Goals on the die's width and height, and a ``[frozen]`` table that
+       keeps the pins, their order and the outline of release 1.1's final
+       layout.
+     - the sign-off goals and frozen checks of ``vrx1600``
+   * - G5
+     - An IR limit of 2% read at 0.7 V (14 mV) is looser than the
+       specification's 2% of 0.63 V (12.6 mV). Scaled to 1.6 GHz, release
+       1.0's 11.2 mV becomes about 12.15 mV.
+     - moderate
+     - ``ir_drop_pct = 1.8`` in the grade's limits.
+     - the sign-off ir check of ``vrx1600``
+   * - H1
+     - The grade's floorplan placed its pins afresh, and ``irq`` took no
+       region, so the frozen pins check would fail only at the end of a
+       run. The shared pin script cannot name ``irq``, because release
+       1.0's netlist has no such port.
+     - serious
+     - The grade's floorplan takes every signal pin, with its layer, shape
+       and place, from release 1.1's final DEF and locks it; the macros
+       keep their places.
+     - the floorplan log of every grade run (1,629 pins placed), and the
+       frozen check of ``vrx1600``
+   * - H2
+     - ``make signoff GRADE=1600`` ran release 1.0's configuration, and the
+       grade's frozen start, release 1.1's final DEF, had no rule in the
+       grade's build.
+     - serious
+     - The grade's sign-off runs ``signoff/vrx1600.toml`` under its own
+       level name, and its floorplan and sign-off first build release 1.1
+       with a make call without the grade.
+     - ``make signoff GRADE=1600``
+   * - H3
+     - The grade had no CI step, so a landing that broke its patches, its
+       constraints or its pins would pass.
+     - moderate
+     - ``make ci`` runs the grade's checks that need no layout and its flow
+       through detailed routing, with its floorplan and scan targets.
+     - ``make ci``
+   * - H4
+     - The locked testbench runs on a 1 ps grid, so the half period of
+       312.5 ps becomes 313 ps and the PLL runs at 0.626 ns. The workload
+       run divides by the nominal 0.625 ns and reads 4.0064 header cycles,
+       printed as 4.01, over the limit of 4.
+     - moderate
+     - None in the testbench, which is locked. The mode-switch monitor
+       judges at 312.0 ps, under the 313 ps pulses. The miss stands in
+       ``signoff/pending`` with its cause.
+     - the bench check of ``vrx1600`` (workload 4.01), and the workload
+       run at 0.624 and 0.626 ns, whose half periods lie on the grid
+       (4.00)
+   * - H5
+     - The bounded path of G1 had no remedy in the plan.
+     - moderate
+     - The path is read in every layout run, and it is shortened in the
+       RTL only if the placed or routed report shows that layout cannot
+       close it, for example by decoding the port control beside the APB
+       request registers.
+     - the run records
+   * - H6
+     - The four-state reset, crossing and scan benches run the PLL at
+       0.678 ns whatever the grade, so the phases of the handshakes at
+       0.625 ns are not simulated there.
+     - moderate
+     - None, since these benches are locked. The command's bench, whose
+       reset runs take the grade's period, covers the handshakes at
+       0.625 ns.
+     - the bench check of ``vrx1600`` (reset runs)
+   * - H7
+     - The flow's constraints gave ``irq`` no output delay, since release
+       1.1 never ran the whole flow.
+     - minor
+     - The grade's flow constraints give ``irq`` the APB budget.
+     - the constrained check of ``vrx1600``
+   * - H8
+     - With the outline frozen at 418 rows, a resynthesis may grow by only
+       485 um2 (5%) before the floorplan check's limit of 62.5% starting
+       utilization.
+     - minor
+     - Speed comes first from threshold swaps, and the synthesized area is
+       read before placement.
+     - the floorplan target check of every grade run
+   * - H9
+     - Scaled with the clock, release 1.1's drop of 1.60% becomes about
+       1.74%, within 0.06 points of the grade's 1.8%.
+     - minor
+     - The estimate stands in the specification, and a stronger grid over
+       the pool banks is the remedy if the drop passes 1.8%.
+     - the sign-off ir check of ``vrx1600``
+   * - H10
+     - A ``lite`` uncertainty of 37.24 ps lies exactly on the locked
+       0.03724 ns, where a unit conversion can read it below.
+     - minor
+     - The grade keeps the released 37.3 ps.
+     - the sign-off sdc check of ``vrx1600``
+   * - H11
+     - The timing and summary excerpts of a grade build would have
+       overwritten release 1.0's files.
+     - minor
+     - Excerpts are named by level (``vrx1600``).
+     - ``make signoff-excerpt`` and ``make timing-reports`` with the grade
+   * - H12
+     - The statement of work's mode-switch figure of 339 ps cannot hold at
+       1.6 GHz, where every PLL pulse is 312.5 ps.
+     - minor
+     - The grade's mode-switch simulation judges pulses against half of its
+       own period.
+     - ``make mode-switch GRADE=1600`` (least pulse 313 ps)

@@ -1472,3 +1472,121 @@ cells, resized cells and rerouted nets are counted in the check's figures.
 ports ``apb_p*``, and 5.0 ns out on ``scan_clk`` in shift like the other
 data ports. ``interrupt_level`` is listed as a crossing into its
 synchronizer.
+
+Speed grade 1600
+================
+
+Speed grade 1600 (level ``vrx1600``) is release 1.1's block with
+``core_pll_clk`` and ``core_clk`` at 1.6 GHz (0.625 ns) in ``full``, placed
+and routed anew. It has release 1.1's function and release 1.1's outline,
+pins, ports, clocks, modes and resets, so that it takes release 1.1's place
+on the chip. ``lite`` runs at the SerDes clock as before, and ``mac_clk``,
+``fab_clk``, ``apb_clk``, ``scan_clk`` and every port budget are unchanged.
+Releases 1.0 and 1.1 stay as released and still rebuild bit for bit.
+
+.. list-table:: What the grade changes
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.x
+     - Grade 1600
+   * - ``core_pll_clk`` and ``core_clk`` period in ``full``
+     - 0.678 ns
+     - 0.625 ns
+   * - setup uncertainty of the core clocks in ``full``
+     - 20.4 ps
+     - 18.75 ps
+   * - bound of every crossing and asynchronous input, every mode
+     - 0.678 ns
+     - 0.625 ns
+   * - least pulse at the core clock mux output
+     - 339 ps
+     - 312.5 ps
+   * - header records, one per 4 cycles
+     - 368.75 M/s
+     - 400 M/s
+   * - payload lanes, ``LANES`` 3
+     - 283.2 Gb/s
+     - 307.2 Gb/s
+   * - macro power estimate, 256x128 and others
+     - 3.0 and 1.5 mW
+     - 3.26 and 1.63 mW
+   * - static IR drop, read at 0.7 V
+     - 2%
+     - 1.8% (12.6 mV, 2% of 0.63 V)
+
+The SerDes clock and ``core_clk`` in ``lite`` keep their period and their
+uncertainty of 37.3 ps, which lies above the locked 37.24 ps (3% of
+1241.2 ps is 37.236 ps). Every other limit is the specification's as before: setup and hold in all
+three modes, insertion delay 380 ps and skew 60 ps for ``core_clk`` and
+``fab_clk`` in each functional mode, and at most 28% SLVT cells. The
+mode-switch simulation at the grade's period shows no pulse under 312.5 ps
+at the mux output (judged at 312.0 ps, half a step of the time grid less).
+
+Sources
+-------
+
+The grade is built like release 1.1, from a copy of the frozen sources. Make
+copies ``rtl/``, ``tb/``, ``constraints/``, ``model/`` and the bench vectors
+into ``build/vrx1600/source``, applies release 1.1's patches in ``eco/`` and
+then the grade's in ``vrx1600/``, and writes the vectors again. The grade's
+patches change only its constraints, and an RTL change of the grade would
+be one more patch there, with the path that needed it. The grade's flow
+settings are ``flow/vrx1600.mk``, which takes the released settings and
+changes those named below, and its sign-off configuration is
+``signoff/vrx1600.toml``. ``make GRADE=1600`` builds every stage of the
+grade in ``build/vrx1600``. Nothing of release 1.0 or 1.1 changes.
+
+The grade's constraints keep the released arrangement by clock and
+interface. The core period, its uncertainty, the SerDes figures and the one
+crossing bound stand together in the file of the core sources, and the other
+files use them. Each file sources its neighbours from its own folder, so
+that the copy reads its own files wherever it lies.
+
+Cycle budget
+------------
+
+A cycle of 625 ps leaves for logic and wire, with the same flop figures as
+above:
+
+``(625 - 18.75 - 1.05 x 90 - 30) / 1.05 = 459 ps`` between LVT flops
+
+``(625 - 18.75 - 60 - 32 - 1.05 x 90 - 30) / 1.05 = 371 ps`` between
+distant branches of the tree
+
+Only the uncertainty scales with the period, so each path loses about 49 ps
+against release 1.x. A crossing of the pool crossbar between the arbiter and
+a bank at the end of the strip is held to 360 ps, 11 ps under the figure
+above, for the step from estimated to extracted wires. A path that release
+1.1 met with less than about 50 ps of slack fails at 0.625 ns until it is
+shortened. An SRAM read (240 ps derated) leaves ``(625 - 18.75 - 240 - 30)
+/ 1.05 = 320 ps`` for wire and setup in its cycle, so the registers behind
+the macros stay next to them. The half-cycle paths of the mux enables lose
+26.5 ps against about 135 ps of slack at 0.678 ns.
+
+The crossing bound does not scale with the core uncertainty, so each bounded
+path loses 53 ps. Release 1.1's worst, ``u_regs.request_address[3]`` to
+``u_regs.port_enable[1]``, had 31.6 ps in ``full`` and ``lite`` and is
+placed again with the rest, and its slack is read in the layout's runs.
+
+Clock trees
+-----------
+
+The limits of 380 and 60 ps do not scale with the period, and release 1.1
+reads 377.1 ps of ``core_clk`` insertion on the sign-off parasitics. The
+grade's core tree aims at 360 ps or less in ``full`` and ``lite``, with
+skew within 60 ps. The fab tree keeps the same limits.
+
+Order of work
+-------------
+
+Release 1.1's function is synthesized at the grade's period and placed on
+the released floorplan, with its tree built and its nets routed at
+0.625 ns. SLVT cells (15.6% in release 1.1, at most 28%) are the first
+reserve of speed. The worst paths are read at placement and after the tree
+and grouped by cause: the unit, the strip crossings of the crossbar, SRAM
+outputs, fan-out and the bounded crossings. Each group is fixed at its
+cause. The macro placement changes only where a report shows that it binds,
+and the RTL only for a path that the placed or routed timing report shows
+cannot close in layout.
