@@ -39,7 +39,7 @@ equiv: equiv-inputs
 # must end in a difference
 equiv-fault: equiv-inputs
 	$(EQUIV_PYTHON) tools/equiv_netlist.py --top $(EQUIV_TOP) $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) \
-	  --merge-gate-copies --swap-pins $(EQUIV_FAULT) $(EQUIV_DIR)/flow.v $(EQUIV_IN)/net_fault.v
+	  --merge-gate-copies $(addprefix --liberty ,$(SYNTH_LIB_FILES)) --swap-pins $(EQUIV_FAULT) $(EQUIV_DIR)/flow.v $(EQUIV_IN)/net_fault.v
 	$(call equiv_run,net_fault.v,job_fault.yaml,report_fault.json,1)
 
 equiv-inputs:
@@ -66,7 +66,7 @@ equiv-inputs:
 	fi
 	test -s $(EQUIV_DIR)/flow.v
 	$(EQUIV_PYTHON) tools/equiv_netlist.py --top $(EQUIV_TOP) $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) \
-	  --merge-gate-copies $(EQUIV_DIR)/flow.v $(EQUIV_IN)/net.v
+	  --merge-gate-copies $(addprefix --liberty ,$(SYNTH_LIB_FILES)) $(EQUIV_DIR)/flow.v $(EQUIV_IN)/net.v
 
 # reference
 	$(GATESYN) ref --top $(EQUIV_TOP) -G LANES=$(LANES) $(addprefix --lib ,$(EQUIV_LIBS)) \

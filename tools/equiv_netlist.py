@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
+import gzip
 import re
+import subprocess
 import sys
 
 
@@ -71,10 +73,80 @@ def instances(body):
     return found
 
 
-def merge_gate_copies(body):
+def read_functions(paths):
+    """Output pin and Boolean function of each single-output combinational cell."""
+    functions = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as library:
+            text = library.read()
+        for cell in re.finditer(r"\bcell\s*\(\s*\"?(\w+)\"?\s*\)", text):
+            end = text.find("\n  cell (", cell.end())
+            block = text[cell.end():end if end > 0 else len(text)]
+            outputs = re.findall(r"pin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{[^{}]*?direction\s*:\s*output\s*;[^{}]*?"
+                                 r"\bfunction\s*:\s*\"([^\"]+)\"", block)
+            sequential = re.search(r"\b(ff|latch|statetable|clock_gating_integrated_cell)\b", block)
+            if len(outputs) == 1 and not sequential:
+                functions[cell.group(1)] = parse_function(outputs[0][1])
+    if not functions:
+        fail("no cell functions read from the Liberty files")
+    return functions
+
+
+def parse_function(function):
+    """Liberty's ! * + and parentheses, as an SMT-LIB term with the pins as {names}."""
+    tokens = re.findall(r"[A-Za-z_]\w*|[01!*+()]", function)
+    if "".join(tokens) != re.sub(r"\s", "", function):
+        fail(f"cannot read the cell function {function}")
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def expression():
+        terms = [product()]
+        while peek() == "+":
+            take()
+            terms.append(product())
+        return terms[0] if len(terms) == 1 else f"(or {' '.join(terms)})"
+
+    def product():
+        factors = [factor()]
+        while peek() == "*":
+            take()
+            factors.append(factor())
+        return factors[0] if len(factors) == 1 else f"(and {' '.join(factors)})"
+
+    def factor():
+        token = take()
+        if token == "!":
+            return f"(not {factor()})"
+        if token in ("0", "1"):
+            return "true" if token == "1" else "false"
+        if token == "(":
+            inner = expression()
+            if take() != ")":
+                fail(f"unbalanced cell function {function}")
+            return inner
+        return "{" + token + "}"
+
+    term = expression()
+    if peek() is not None:
+        fail(f"cannot read the cell function {function}")
+    return term
+
+
+def merge_gate_copies(body, functions):
     """Fold each clock gate copy (NAME_copyN) back into its gate. A copy is taken only
-    where its clock, enable and test enable come from the gate's own drivers through
-    buffers and inverter pairs; its gated clock net then becomes the gate's."""
+    where its clock and test enable come from the gate's own drivers through buffers and
+    inverter pairs, and its enable does so too or computes the same function of the same
+    nets through at most a few gates, which repair may have rebuilt for one copy alone;
+    its gated clock net then becomes the gate's."""
     cells = instances(body)
     drivers = {}
     for name, (cell, pins, _) in cells.items():
@@ -97,16 +169,52 @@ def merge_gate_copies(body):
                 return net, inverted
         fail(f"no driver found for {net} within 256 stages")
 
+    def same_function(first, second):
+        """Proves with z3 that two nets compute one function of the cells' inputs that
+        have no Liberty function (registers, ports, macros), through any depth."""
+        names = {}
+        lines = []
+
+        def term(net):
+            net, inverted = root(net)
+            if net not in names:
+                symbol = f"n{len(names)}"
+                names[net] = symbol
+                cell, pins = drivers.get(net, (None, None))
+                if cell in functions:
+                    body = functions[cell]
+                    inputs = {pin: term(pins[pin]) for pin in set(re.findall(r"\{(\w+)\}", body))}
+                    lines.append(f"(define-fun {symbol} () Bool {body.format(**inputs)})")
+                else:
+                    lines.append(f"(declare-const {symbol} Bool)")
+            return f"(not {names[net]})" if inverted else names[net]
+
+        ours, theirs = term(first), term(second)
+        query = "\n".join(lines + [f"(assert (distinct {ours} {theirs}))", "(check-sat)"])
+        try:
+            answer = subprocess.run(["z3", "-in", "-T:60"], input=query, capture_output=True, text=True).stdout.strip()
+        except OSError as error:
+            fail(f"z3 cannot run ({error})")
+        if answer not in ("sat", "unsat"):
+            fail(f"z3 gave no answer ({answer[:80]}) on the enables of a clock gate and its copy")
+        return answer == "unsat"
+
     copies = sorted(name for name in cells if re.search(r"_copy\d+$", name) and cells[name][0].startswith("ICG"))
     renames = {}
     removed = []
+    rebuilt = 0
     for name in copies:
         gate = re.sub(r"_copy\d+$", "", name)
         if gate not in cells:
             fail(f"clock gate copy {name} has no gate {gate}")
         for pin in ("CLK", "ENA", "SE"):
-            if root(cells[name][1].get(pin)) != root(cells[gate][1].get(pin)):
-                fail(f"clock gate copy {name} differs from {gate} at pin {pin}")
+            ours, theirs = cells[name][1].get(pin), cells[gate][1].get(pin)
+            if root(ours) == root(theirs):
+                continue
+            if pin == "ENA" and same_function(ours, theirs):
+                rebuilt += 1
+                continue
+            fail(f"clock gate copy {name} differs from {gate} at pin {pin}")
         renames[cells[name][1]["GCLK"]] = cells[gate][1]["GCLK"]
         removed.append(cells[name][2])
     for match in sorted(removed, key=lambda each: each.start(), reverse=True):
@@ -115,7 +223,8 @@ def merge_gate_copies(body):
         token = re.escape(old) + (r"(?=\s)" if old.startswith("\\") else r"\b")
         body = re.sub(rf"^\s*wire\s+{token}\s*;\n", "", body, flags=re.M)
         body = re.sub(token, lambda _: new, body)
-    print(f"equiv_netlist: {len(copies)} clock gate copies folded into their gates")
+    print(f"equiv_netlist: {len(copies)} clock gate copies folded into their gates, {rebuilt} of them with "
+          "an enable that repair rebuilt and that computes the gate's")
     return body
 
 
@@ -125,6 +234,7 @@ def main():
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--swap-pins", nargs=3, metavar=("INSTANCE", "PIN", "PIN"))
     parser.add_argument("--merge-gate-copies", action="store_true")
+    parser.add_argument("--liberty", action="append", default=[], help="cell functions for --merge-gate-copies")
     parser.add_argument("netlist")
     parser.add_argument("output")
     args = parser.parse_args()
@@ -136,7 +246,7 @@ def main():
     for port in args.remove_port:
         body = remove_port(body, port)
     if args.merge_gate_copies:
-        body = merge_gate_copies(body)
+        body = merge_gate_copies(body, read_functions(args.liberty))
     if args.swap_pins:
         body = swap_pins(body, *args.swap_pins)
 
