@@ -377,7 +377,7 @@ ci-check:
 	for mode in $(MODES); do \
 	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/ci_check.tcl RUN_LOG_NAME_STEM=ci_check_$${mode} \
 	    CI_ODB=$(abspath $(CI_ODB)) CI_MODE=$${mode} CI_MODES="$(MODES)" CI_SDC=$(MODE_SDC_DIR)/vrx_$${mode}.sdc \
-	    CI_DRC_REPORT=$(abspath $(CI_DRC_REPORT)) CI_PENDING=$(abspath $(PENDING)) || status=1; \
+	    CI_DRC_REPORT=$(abspath $(CI_DRC_REPORT)) CI_PENDING=$(abspath $(PENDING)) CI_LEVEL=$(LEVEL) || status=1; \
 	done; \
 	exit $$status
 

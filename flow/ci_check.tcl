@@ -23,7 +23,8 @@ proc check {name ok detail} {
   }
 }
 
-# pending misses, as keys with * for any text
+# pending misses, as keys with * for any text, of this level
+set ci_level [expr {[info exists ::env(CI_LEVEL)] ? $::env(CI_LEVEL) : "vrx"}]
 set pending {}
 if {[file exists $::env(CI_PENDING)]} {
   set file [open $::env(CI_PENDING)]
@@ -39,7 +40,7 @@ if {[file exists $::env(CI_PENDING)]} {
 proc is_pending {check item} {
   foreach key $::pending {
     set parts [split $key :]
-    if {![string match [lindex $parts 0] vrx] || [lindex $parts 1] ne $check} {
+    if {![string match [lindex $parts 0] $::ci_level] || [lindex $parts 1] ne $check} {
       continue
     }
     if {[llength $parts] == 2 || [string match [lindex $parts 2] $item]} {
@@ -95,7 +96,17 @@ foreach name $listed {
 check constrained [expr {[llength $unconstrained] == 0}] \
   "[llength $listed] endpoints listed by the timer, [llength $unconstrained] of them with no timed path [lrange $unconstrained 0 2]"
 
-# slack, each check at each corner, against the pending list
+# slack, each check at each corner, against the pending list; an own row LEVEL/flow-slack/ITEM lists a
+# miss of the flow's extraction alone, which the sign-off command's parasitics meet
+proc is_flow_pending {item} {
+  foreach key $::pending {
+    if {[string match $key "$::ci_level/flow-slack/$item"]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 foreach corner {slow fast} {
   foreach {check delay} {setup max hold min} {
     set slack 0.0
@@ -103,7 +114,7 @@ foreach corner {slow fast} {
       set slack [expr {min($slack, [get_property $path slack])}]
     }
     set item $check/$mode/$corner
-    set listed [is_pending slack $item]
+    set listed [expr {[is_pending slack $item] || [is_flow_pending $item]}]
     if {!$extracted} {
       check slack_$check\_$corner 0 "not timed without parasitics"
       continue
