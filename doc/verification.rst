@@ -710,6 +710,48 @@ at a fixed phase after the ``apb_clk`` edge that launched it and no
 without its reset, since the level is computed again from cleared registers
 before the hold ends. Both are listed as weaknesses.
 
+Speed grade 1600 checks
+=======================
+
+The speed grade runs release 1.1's testbench, as locked, on its own copy of
+the sources (release 1.1's patches and the grade's), with ``+period_ns=0.625``
+in every bench run, coverage, mutant and fault check. The testbench keeps
+time on a 1 ps grid, so the PLL's half period of 312.5 ps runs as 313 ps and
+the PLL at 0.626 ns, as the command's bench check reports. Every run but
+``workload`` passes there. The ``workload`` run divides its measured window
+by the nominal period and reads 4.01 header cycles a record, over its limit
+of 4, and fails. At 0.624 and 0.626 ns, whose half periods lie on the grid,
+it reads 4.00 and passes. The runs that rest on it, coverage, the mutant
+check and the idle pool simulation with the faults that it catches, cannot
+pass at 0.625 ns, and stand open in ``signoff/pending`` with that cause. The
+power workload runs at 0.624 ns, 0.16% faster than the constraints' clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Check
+     - Period and judge
+   * - the command's bench, coverage, mutants and faults
+     - ``+period_ns=0.625`` (runs at 0.626 ns); ``workload`` fails its header
+       check only
+   * - power and IR drop
+     - the ``workload`` run at 0.624 ns
+   * - mode-switch simulation
+     - 0.625 ns; pulses at the core clock mux output judged at 312.0 ps
+   * - idle pool simulation, RTL
+     - 0.625 ns; ``workload`` fails its header check only
+   * - four-state reset simulation, crossing handshake, scan shift
+     - the locked benches' own PLL of 0.678 ns, so the phases of the
+       handshakes at 0.625 ns are left to the command's reset runs
+   * - equivalence of the final netlist with the grade's RTL
+     - scan enable held at 0
+
+``make ci`` runs the grade's checks that need no layout and its flow to GDS
+with the floorplan, scan, constraint, clock and SLVT checks, the scan shift,
+the early checks and the equivalence (``make grade-ci``). A step that fails
+there stands open only where ``signoff/pending`` lists it.
+
 Running
 =======
 

@@ -54,6 +54,14 @@ Run   Stage reached          Setup WNS Setup TNS Hold WNS Overflow  DRC   Area (
 33    change of release 1.1  0.0       0         0.0      n/a       0     not kept    ``33-release-1.1-change.rst``
 34    sign-off of 1.1        0.0       0         0.0      n/a       0     not kept    ``34-release-1.1-signoff.rst``
 35    release run of 1.1     0.0       0         0.0      n/a       0     not kept    ``35-release-1.1.rst``
+36    grade 1600, tree       -40.7     -1,001    n/a      not run   n/a   not kept    ``36-grade-pins-and-first-paths.rst``
+37    grade 1600, final      -83.6     -6,935    7.0      not kept  0     not kept    ``36-grade-pins-and-first-paths.rst``
+38    grade 1600, global     -108.4    -11,583   n/a      not kept  n/a   not kept    ``38-grade-slew-margin.rst``
+      route, stopped
+39    grade 1600, final      0.0       0         8.6      not kept  0     not kept    ``39-grade-repair-price-and-scan-enable.rst``
+40    grade 1600, tree       n/a       n/a       n/a      n/a       n/a   n/a         ``40-grade-clock-tree-trials.rst``
+      trials
+41    grade 1600, final      0.0       0         7.0      2,040     0     44,730      ``39-grade-repair-price-and-scan-enable.rst``
 ===== ====================== ========= ========= ======== ========= ===== =========== =============================
 
 Run 00 is the trial clock tree that the flow had before timing repair; its
