@@ -120,7 +120,7 @@ final: $(RESULTS)/6_final.gds
 # the change's own rules further down
 ifneq ($(abspath $(BUILD_DIR)),$(abspath $(ECO_BUILD_DIR)))
 # each stage starts from the saved database of the stage before
-$(RESULTS)/1_synth.odb: $(SYNTH_DIR)/vrx.v $(FLOW_SDC_FILE)
+$(RESULTS)/1_synth.odb: $(SYNTH_DIR)/vrx.v $(if $(GRADE),$(GRADE_SOURCE)/applied,$(FLOW_SDC_FILE))
 ifeq ($(GRADE),)
 	$(FLOW) do-yosys-canonicalize do-yosys do-1_synth
 else
@@ -443,8 +443,6 @@ $(ECO_SOURCE)/applied $(GRADE_SOURCE)/applied: $(ECO_PATCHES) $(wildcard rtl/*.v
 	cd $(@D) && python3 model/gen_cases.py --out tests/cases > /dev/null
 	touch $@
 
-$(GRADE_SOURCE)/constraints/%.sdc: $(GRADE_SOURCE)/applied
-	test -f $@
 
 # the released layout's scan chains on the new netlist
 $(ECO_SYNTH_DIR)/vrx_scan.v: $(ECO_SYNTH_DIR)/vrx.v $(RELEASED_RESULTS)/6_final.gds flow/eco_netlist.py
