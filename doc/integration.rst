@@ -720,3 +720,53 @@ is then the longest chain, so a shift of every chain takes 1,467 cycles in
 place of 1,447. The other chains are as in Scan. The lengths of release 1.1
 are planned, and the scan shift simulation of the ECO's routed netlist
 traces them.
+
+Speed grade 1600
+================
+
+Speed grade 1600 drops into release 1.1's place: the same die, core, pins,
+pin layers and order, ports, clocks, modes, resets and port budgets, with
+``core_pll_clk`` at 1.6 GHz (0.625 ns) in ``full``. A chip that runs the
+grade feeds ``core_pll_clk`` at 0.625 ns and keeps every other clock as
+before, and its crossings into and out of the block's core domain are
+bounded at 0.625 ns in every mode. The grade's hand-off views are written by
+``make handoff GRADE=1600`` into ``build/vrx1600/handoff`` under the same
+names as release 1.x's.
+
+The grade's layout was placed anew, so its scan chains were stitched anew
+and their lengths differ from release 1.1's. The longest chain has 1,449
+flops, so a shift of every chain takes 1,449 cycles.
+
+.. list-table:: Scan chains of the speed grade
+   :header-rows: 1
+   :widths: 20 16 18 46
+
+   * - Chains
+     - Domain
+     - Flops each
+     - ``scan_out`` after the chain's length in cycles
+   * - 0, 2, 4, 6, 8, 10
+     - core
+     - 1,448
+     - ``scan_in``
+   * - 1, 3, 5, 7, 9, 11, 12
+     - core
+     - 1,449
+     - the inverse of ``scan_in``
+   * - 13
+     - mac
+     - 1,138
+     - ``scan_in``
+   * - 14
+     - fab
+     - 682
+     - ``scan_in``
+   * - 15
+     - apb
+     - 101
+     - the inverse of ``scan_in``
+
+The core's power rises with its clock. The sign-off command's estimate on
+the grade's layout, with the sustained workload at 0.624 ns and the
+specification's macro power scaled to 1.6 GHz, is given in the README with
+its run; the macros' share is an estimate.

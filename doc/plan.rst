@@ -1578,6 +1578,15 @@ reads 377.1 ps of ``core_clk`` insertion on the sign-off parasitics. The
 grade's core tree aims at 360 ps or less in ``full`` and ``lite``, with
 skew within 60 ps. The fab tree keeps the same limits.
 
+The tree builder delays every branch to meet the deepest, and the deepest
+branches lie behind the clock gates with the most registers. The grade
+therefore copies each clock gate for each further 50 um of the strip that
+its registers cover, and again, halving a group across its longer side,
+until no copy leads more than 128 registers. Each copy has the gate's
+enable, test enable and clock and stands amid its registers. This gives
+198 copies, one or two buffer levels below each, where copies of up to
+1,282 registers had led three.
+
 Order of work
 -------------
 
