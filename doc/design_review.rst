@@ -401,8 +401,8 @@ beside releases 1.0 and 1.1.
      - The grade's floorplan takes every signal pin, with its layer, shape
        and place, from release 1.1's final DEF and locks it; the macros
        keep their places.
-     - the floorplan log of every grade run (1,629 pins placed), and the
-       frozen check of ``vrx1600``
+     - the floorplan log of runs 37 to 43 (1,629 pins placed), and the
+       frozen check of ``vrx1600`` in run 43
    * - H2
      - ``make signoff GRADE=1600`` ran release 1.0's configuration, and the
        grade's frozen start, release 1.1's final DEF, had no rule in the
@@ -411,7 +411,7 @@ beside releases 1.0 and 1.1.
      - The grade's sign-off runs ``signoff/vrx1600.toml`` under its own
        level name, and its floorplan and sign-off first build release 1.1
        with a make call without the grade.
-     - ``make signoff GRADE=1600``
+     - ``make signoff GRADE=1600`` (run 43)
    * - H3
      - The grade had no CI step, so a landing that broke its patches, its
        constraints or its pins would pass.
@@ -428,9 +428,10 @@ beside releases 1.0 and 1.1.
      - None in the testbench, which is locked. The mode-switch monitor
        judges at 312.0 ps, under the 313 ps pulses. The miss stands in
        ``signoff/pending`` with its cause.
-     - the bench check of ``vrx1600`` (workload 4.01), and the workload
-       run at 0.624 and 0.626 ns, whose half periods lie on the grid
-       (4.00)
+     - the bench check of ``vrx1600`` (workload 4.01, the command reading
+       0.626 ns applied), and the workload run at 0.624 and 0.626 ns,
+       whose half periods lie on the grid (4.00); open in
+       ``signoff/pending``
    * - H5
      - The bounded path of G1 had no remedy in the plan.
      - moderate
@@ -438,7 +439,9 @@ beside releases 1.0 and 1.1.
        RTL only if the placed or routed report shows that layout cannot
        close it, for example by decoding the port control beside the APB
        request registers.
-     - the run records
+     - the run records: +164.6 ps after run 36's tree, +66.2 ps in run 39
+       and +75.2 ps in run 42 (flow extraction, ``full`` and ``lite``);
+       no RTL change was needed
    * - H6
      - The four-state reset, crossing and scan benches run the PLL at
        0.678 ns whatever the grade, so the phases of the handshakes at
@@ -487,4 +490,5 @@ beside releases 1.0 and 1.1.
      - minor
      - The grade's mode-switch simulation judges pulses against half of its
        own period.
-     - ``make mode-switch GRADE=1600`` (least pulse 313 ps)
+     - ``make mode-switch GRADE=1600`` (least pulse 313 ps, 44,182
+       pulses judged, none short)
