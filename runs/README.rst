@@ -62,6 +62,8 @@ Run   Stage reached          Setup WNS Setup TNS Hold WNS Overflow  DRC   Area (
 40    grade 1600, tree       n/a       n/a       n/a      n/a       n/a   n/a         ``40-grade-clock-tree-trials.rst``
       trials
 41    grade 1600, final      0.0       0         7.0      2,040     0     44,730      ``39-grade-repair-price-and-scan-enable.rst``
+42    grade 1600, final      -1.9      -3.4      11.2     1,848     0     44,897      ``40-grade-clock-tree-trials.rst``
+43    sign-off of grade 1600 0.1       0         10.3     n/a       0     44,897      ``43-grade-signoff.rst``
 ===== ====================== ========= ========= ======== ========= ===== =========== =============================
 
 Run 00 is the trial clock tree that the flow had before timing repair; its
