@@ -101,7 +101,7 @@ FLOORPLAN_HOOKS = $(sort flow/config.mk $(FLOW_CONFIG)) flow/outline.tcl flow/sc
 PLACE_HOOKS = flow/scan_stitch.tcl flow/scan_enable.tcl flow/place_repair.tcl flow/slack_report.tcl
 CTS_HOOKS = flow/cts_setup.tcl flow/cts_repair.tcl flow/clock_report.tcl tools/clock_trunk.tcl
 ROUTE_HOOKS = flow/route_setup.tcl flow/route_report.tcl flow/fill.tcl
-ECO_HOOKS = flow/eco_modes.tcl $(ECO_TCL) $(if $(GRADE),$(GRADE_SOURCE)/applied,$(MODE_SDC_FILES))
+ECO_HOOKS = flow/eco_modes.tcl $(ECO_TCL) $(if $(GRADE),flow/gate_enables.tcl flow/early_clocks.tcl flow/routed_edits.tcl) $(if $(GRADE),$(GRADE_SOURCE)/applied,$(MODE_SDC_FILES))
 FINAL_HOOKS = flow/final_setup.tcl
 
 synth: $(RESULTS)/1_synth.odb
