@@ -1599,3 +1599,30 @@ outputs, fan-out and the bounded crossings. Each group is fixed at its
 cause. The macro placement changes only where a report shows that it binds,
 and the RTL only for a path that the placed or routed timing report shows
 cannot close in layout.
+
+Change stage
+------------
+
+The grade's change stage on the routed database, which repairs every mode
+at both corners as in the releases, has two steps of its own before and
+after its repair:
+
+- A clock gate copy that clocks a macro takes its enable from its gate's
+  cell through buffers alone. Setup repair after the tree may rebuild the
+  enable net that a gate and its copies share as inverter pairs; the copies
+  then compute the gate's enable through other cells, and a comparison with
+  the RTL, which proves a register's gate as an enable but compares a
+  macro's clock pin with the RTL's gate, finds no partner for them. Where
+  every pin under such an enable's tree sees its root's value, the tree's
+  inverters become buffers of the nearest drive, and its nets are kept
+  from later repairs.
+- The registers that launch a path still short of the setup margin after
+  the repair take their clock through a weak buffer of their own above
+  their leaf buffer, about 15 ps earlier, where their inputs keep 50 ps of
+  setup and the paths that they launch 25 ps of hold. The grade's last
+  late paths run about 300 um along the strip, from ``u_writer1``'s
+  segment read pointer to its job registers, on branches of the tree that
+  share little. An earlier launch keeps the core clock's insertion delay,
+  where a later capture at those registers would raise it over 380 ps, and
+  a weak buffer keeps its skew, where the net above the leaf would bring
+  the registers 38 ps earlier and the skew over 60 ps.

@@ -746,6 +746,11 @@ power workload runs at 0.624 ns, 0.16% faster than the constraints' clock.
        handshakes at 0.625 ns are left to the command's reset runs
    * - equivalence of the final netlist with the grade's RTL
      - scan enable held at 0
+   * - the command's rtl check, final netlist against the grade's RTL
+     - scan enable and test mode held at 0; the change stage stops where a
+       clock gate copy that clocks a macro takes its enable from another
+       cell than its gate (through buffers alone), which the check cannot
+       pair (run 43); from run 45 on none does
 
 ``make ci`` runs the grade's checks that need no layout and its flow to GDS
 with the floorplan, scan, constraint, clock and SLVT checks, the scan shift,
