@@ -64,6 +64,14 @@ Run   Stage reached          Setup WNS Setup TNS Hold WNS Overflow  DRC   Area (
 41    grade 1600, final      0.0       0         7.0      2,040     0     44,730      ``39-grade-repair-price-and-scan-enable.rst``
 42    grade 1600, final      -1.9      -3.4      11.2     1,848     0     44,897      ``40-grade-clock-tree-trials.rst``
 43    sign-off of grade 1600 0.1       0         10.3     n/a       0     44,897      ``43-grade-signoff.rst``
+44    grade 1600, final      -99.2     -16,789   11.8     1,462     0     44,714      ``44-grade-gate-copy-enables.rst``
+45    grade 1600, final      -2.5      -5.3      11.2     1,848     0     44,895      ``44-grade-gate-copy-enables.rst``
+46    grade 1600, final      -2.1      -4.2      11.2     1,848     0     44,896      ``46-grade-read-pointer-clock.rst``
+47    grade 1600, final      -2.1      not kept  11.2     1,848     0     not kept    ``46-grade-read-pointer-clock.rst``
+48    grade 1600, final      -2.1      not kept  11.2     1,848     0     not kept    ``46-grade-read-pointer-clock.rst``
+49    grade 1600, final      0.8       0         7.4      1,848     0     44,897      ``46-grade-read-pointer-clock.rst``
+50    grade 1600, final      7.5       0         11.2     1,848     0     44,896      ``46-grade-read-pointer-clock.rst``
+51    grade 1600, final      7.5       0         11.2     1,848     0     44,896      ``46-grade-read-pointer-clock.rst``
 ===== ====================== ========= ========= ======== ========= ===== =========== =============================
 
 Run 00 is the trial clock tree that the flow had before timing repair; its
@@ -83,6 +91,10 @@ repeated run 31 as release 1.0.1. Runs 33 and 34 built and signed off
 release 1.1, the change on release 1.0's routed database, whose figures are
 the change stage's; run 35, its release run, rebuilt release 1.0 and the
 change bit for bit from a clean checkout and signed off release 1.1.
+Runs 36 to 51 built the speed grade 1600 in ``build/vrx1600``; runs 45 to
+51 start from run 42's placement and clock tree, which each rebuilt bit for
+bit, and differ in the change stage alone, and run 44 in its clock tree
+setup. Runs 47 and 48 kept their logs alone.
 
 Run 22's clock figures, from ``make clock-report``
 on the final database with extracted parasitics, are:
