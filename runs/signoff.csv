@@ -31,17 +31,17 @@ vrx-eco,setup_slack_ns,0.019329
 vrx-eco,synth_cells,67086
 vrx-eco,timed_endpoints,118833
 vrx-eco,wire_length_um,1.44966e+06
-vrx1600,cell_area_um2,14402.7
+vrx1600,cell_area_um2,14401.3
 vrx1600,core_area_um2,64662
 vrx1600,die_area_um2,66148
 vrx1600,excepted_endpoints,2514
 vrx1600,exceptions,34
-vrx1600,hold_slack_ns,0.010296
+vrx1600,hold_slack_ns,0.010295
 vrx1600,max_delays_ns,0.625
 vrx1600,multicycles,0
 vrx1600,period_ns,0.625
-vrx1600,power_mw,343.722
-vrx1600,setup_slack_ns,0.000138
+vrx1600,power_mw,343.721
+vrx1600,setup_slack_ns,0.008008
 vrx1600,synth_cells,67960
 vrx1600,timed_endpoints,119352
 vrx1600,wire_length_um,1.49968e+06
