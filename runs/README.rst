@@ -72,6 +72,7 @@ Run   Stage reached          Setup WNS Setup TNS Hold WNS Overflow  DRC   Area (
 49    grade 1600, final      0.8       0         7.4      1,848     0     44,897      ``46-grade-read-pointer-clock.rst``
 50    grade 1600, final      7.5       0         11.2     1,848     0     44,896      ``46-grade-read-pointer-clock.rst``
 51    grade 1600, final      7.5       0         11.2     1,848     0     44,896      ``46-grade-read-pointer-clock.rst``
+52    sign-off of grade 1600 8.0       0         10.3     n/a       0     44,896      ``52-grade-signoff.rst``
 ===== ====================== ========= ========= ======== ========= ===== =========== =============================
 
 Run 00 is the trial clock tree that the flow had before timing repair; its
