@@ -401,8 +401,8 @@ beside releases 1.0 and 1.1.
      - The grade's floorplan takes every signal pin, with its layer, shape
        and place, from release 1.1's final DEF and locks it; the macros
        keep their places.
-     - the floorplan log of runs 37 to 43 (1,629 pins placed), and the
-       frozen check of ``vrx1600`` in run 43
+     - the floorplan log of runs 37 to 51 (1,629 pins placed), and the
+       frozen check of ``vrx1600`` in runs 43 and 52
    * - H2
      - ``make signoff GRADE=1600`` ran release 1.0's configuration, and the
        grade's frozen start, release 1.1's final DEF, had no rule in the
@@ -411,7 +411,7 @@ beside releases 1.0 and 1.1.
      - The grade's sign-off runs ``signoff/vrx1600.toml`` under its own
        level name, and its floorplan and sign-off first build release 1.1
        with a make call without the grade.
-     - ``make signoff GRADE=1600`` (run 43)
+     - ``make signoff GRADE=1600`` (runs 43 and 52)
    * - H3
      - The grade had no CI step, so a landing that broke its patches, its
        constraints or its pins would pass.
@@ -440,8 +440,8 @@ beside releases 1.0 and 1.1.
        close it, for example by decoding the port control beside the APB
        request registers.
      - the run records: +164.6 ps after run 36's tree, +66.2 ps in run 39
-       and +75.2 ps in run 42 (flow extraction, ``full`` and ``lite``);
-       no RTL change was needed
+       and +75.2 ps in runs 42 and 51 (flow extraction, ``full`` and
+       ``lite``); no RTL change was needed
    * - H6
      - The four-state reset, crossing and scan benches run the PLL at
        0.678 ns whatever the grade, so the phases of the handshakes at
