@@ -52,7 +52,9 @@ gate, every inverter in its enable's tree becomes the buffer of the nearest
 drive, where every pin of the tree then keeps its value (else the stage
 stops); the tree's nets are marked for the repairs to leave, the buffers are
 legalized with every other cell held, and their nets routed again. The
-stage then checks that no such copy is left, and stops otherwise. In run
+stage then checks that no such copy is left, and stops otherwise; on run
+42's routed database, before the buffers, the same check names copies 7, 10
+and 11 (run 45's log). In run
 45 the five inverters under ``u_context._2422_`` became ``BUFx3`` and
 ``BUFx4``. The context gate's enable pins kept 32.5 to 115.1 ps of setup
 slack in run 42, with two to four inverter delays of room.
