@@ -32,7 +32,7 @@ Runs
 Run     Change stage                                Setup (SS)  Hold (FF)  core_clk, full SS
 ======  ==========================================  ==========  =========  ======================
 45      gate copy enables (run record 44)           -2.5 ps     11.2 ps    369.6 / 55.2 ps
-46      and the repair with ``-all_gains``          -2.1 ps     11.2 ps    369.6 / 55.2 ps
+46      and the repair's rounds for any gain        -2.1 ps     11.2 ps    369.6 / 55.2 ps
 47      and eight rounds                            -2.1 ps     11.2 ps    not measured
 48      and the trees evened out first              -2.1 ps     11.2 ps    not measured
 49      later clocks at the job registers           +0.8 ps     7.4 ps     389.5 / 75.1 ps
@@ -44,16 +44,18 @@ Setup and hold are the change stage's own report (flow extraction, every
 mode); the core clock's insertion and skew are ``make clock-report``'s on the
 flow's extraction.
 
-- Run 46: laypnr's repair of routed designs had ended "short of the target"
-  and named ``-all_gains``, which makes rounds for small gains and, at a
-  narrow miss, shortens late nets and moves late registers' clocks. It
-  gained 0.4 ps. The sign-off command's slack check (``--only slack``) on
-  run 46 failed by 0.57 ps at ``job_address_reg[7]``.
-- Run 47: more rounds (``-rounds 8``, the message's other hint) gained
+- Run 46: the router's repair of routed designs had ended short of its
+  target and named its setting for rounds of any gain, which at a narrow
+  miss also shortens late nets and moves late registers' clocks. It gained
+  0.4 ps (the setting is named in the tool notes in ``tools/``). The
+  sign-off command's slack check (``--only slack``) on run 46 failed by
+  0.57 ps at ``job_address_reg[7]``.
+- Run 47: eight rounds in place of three, the message's other hint, gained
   nothing; rounds 4 and 5 were undone.
-- Run 48: ``repair_clock_tree`` with 25 ps of useful skew before the repair
-  changed 2,225 clock cells and connections and gained 0.1 ps; the rounds
-  after it ran as in run 46. Dropped with run 47's setting.
+- Run 48: the router's evening-out of the routed clock trees, with 25 ps of
+  useful skew, before the repair changed 2,225 clock cells and connections
+  and gained 0.1 ps; the rounds after it ran as in run 46. Dropped with run
+  47's setting.
 - Run 49: each job register short of 5 ps, with 20 ps of hold and 50 ps on
   the paths that it launches, took its clock through a ``BUFx4`` of its own
   (12 buffers). Setup passed, but a buffer there costs about 26 ps, and the
