@@ -1,6 +1,6 @@
-=======================================================
+=========================================================
 Runs 46 to 51: u_writer1's read pointer and job registers
-=======================================================
+=========================================================
 
 From run 42 on, the grade's last setup misses in ``full`` at the slow
 corner end at ``u_writer1``'s job registers (``job_address_reg``,
