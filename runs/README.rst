@@ -73,6 +73,7 @@ Run   Stage reached          Setup WNS Setup TNS Hold WNS Overflow  DRC   Area (
 50    grade 1600, final      7.5       0         11.2     1,848     0     44,896      ``46-grade-read-pointer-clock.rst``
 51    grade 1600, final      7.5       0         11.2     1,848     0     44,896      ``46-grade-read-pointer-clock.rst``
 52    sign-off of grade 1600 8.0       0         10.3     n/a       0     44,896      ``52-grade-signoff.rst``
+53    release run of 2.0     8.0       0         10.3     n/a       0     44,896      ``53-release-2.0.rst``
 ===== ====================== ========= ========= ======== ========= ===== =========== =============================
 
 Run 00 is the trial clock tree that the flow had before timing repair; its
@@ -95,7 +96,10 @@ change bit for bit from a clean checkout and signed off release 1.1.
 Runs 36 to 51 built the speed grade 1600 in ``build/vrx1600``; runs 45 to
 51 start from run 42's placement and clock tree, which each rebuilt bit for
 bit, and differ in the change stage alone, and run 44 in its clock tree
-setup. Runs 47 and 48 kept their logs alone.
+setup. Runs 47 and 48 kept their logs alone. Run 52 ran the grade's
+sign-off on run 51's layout, and run 53, its release run, rebuilt releases
+1.0 and 1.1 and run 51's layout bit for bit from a clean checkout; the
+grade is not signed off.
 
 Run 22's clock figures, from ``make clock-report``
 on the final database with extracted parasitics, are:
