@@ -14,8 +14,11 @@ grid at 0.625 ns (the ``workload`` run reads 4.01 header cycles a record).
 =========================== ======================================================
 Check                       Result
 =========================== ======================================================
-slack                       63 of 63; setup +8.0 ps full SS, +35.4 ps lite SS,
-                            +141.9 ps shift SS; hold +10.3 ps FF, +29.7 ps SS
+slack                       63 of 63; worst of setup, output setup and
+                            recovery +8.0 ps full SS (setup), +35.4 ps lite
+                            SS (output setup; setup +38.7), +141.9 ps shift
+                            SS (recovery; setup +206.1); hold +10.3 ps FF,
+                            +29.7 ps SS
 rtl                         7 of 7 (run 43: failed on three gate copies);
                             486 compare points on random cycles, as in the
                             releases

@@ -90,8 +90,8 @@ verdict                                        OPEN, 24     FAIL, 25
                                                             release bars
 slack items / worst setup full SS / worst      63 / +8.0 /  63 / +8.0 /
 hold FF (ps)                                   +10.3        +10.3
-worst setup lite SS / shift SS (ps)            +35.4 /      +35.4 /
-                                               +141.9       +141.9
+worst of setup, output setup and recovery,     +35.4 /      +35.4 /
+lite SS / shift SS (ps)                        +141.9       +141.9
 electrical / clocks / crossings items          19 / 27 / 16 19 / 27 / 16
 frozen items                                   3 of 3       3 of 3
 core_clk insertion / skew, full, slow (ps),    365.8 / 50.3 365.8 / 50.3
