@@ -67,6 +67,23 @@ module vrx_crossing_xcheck_tb;
   wire b_hold;
   wire b_clear;
 
+  // the ingest and register crossings have the core on side b, the tile writer's on side a
+`ifdef VRX_CORE_SIDE_A
+  vrx_xing_reset dut (
+    .a_clock         (core_clock),
+    .a_reset         (core_reset),
+    .a_partner_reset (side_reset_root),
+    .a_stopped       (1'b1),
+    .b_clock         (side_clock),
+    .b_reset         (side_reset),
+    .b_partner_reset (core_reset_root),
+    .b_stopped       (1'b1),
+    .a_hold          (b_hold),
+    .a_clear         (b_clear),
+    .b_hold          (a_hold),
+    .b_clear         (a_clear)
+  );
+`else
   vrx_xing_reset dut (
     .a_clock         (side_clock),
     .a_reset         (side_reset),
@@ -81,6 +98,7 @@ module vrx_crossing_xcheck_tb;
     .b_hold          (b_hold),
     .b_clear         (b_clear)
   );
+`endif
 
   integer errors = 0;
   integer samples = 0;

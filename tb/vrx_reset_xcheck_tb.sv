@@ -144,13 +144,28 @@ module vrx_reset_xcheck_tb;
     end
   endtask
 
-  // resets at their minimum lengths, then released in turn
+  // power-up release times in ns, by default in turn 1 ns apart
+  real apb_release = 50.0;
+  real mac_release = 51.0;
+  real fab_release = 52.0;
+  real core_release = 53.0;
+
+  // resets at their minimum lengths, then released at those times
   initial begin
-    #50;
-    rst_apb_n = 1'b1;
-    #1 rst_mac_n = 1'b1;
-    #1 rst_fab_n = 1'b1;
-    #1 rst_core_n = 1'b1;
+    if ($value$plusargs("apb_release=%f", apb_release)) begin
+    end
+    if ($value$plusargs("mac_release=%f", mac_release)) begin
+    end
+    if ($value$plusargs("fab_release=%f", fab_release)) begin
+    end
+    if ($value$plusargs("core_release=%f", core_release)) begin
+    end
+    fork
+      #(apb_release) rst_apb_n = 1'b1;
+      #(mac_release) rst_mac_n = 1'b1;
+      #(fab_release) rst_fab_n = 1'b1;
+      #(core_release) rst_core_n = 1'b1;
+    join
     #3000;
     check_known("after reset, pll");
     read_id("after reset, pll");
