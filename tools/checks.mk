@@ -16,13 +16,26 @@ SIM_RTL = $(SIM_CELLS) $(wildcard $(SIM_SOURCE)/rtl/models/*.v) $(if $(filter .,
 
 sim-checks: xcheck mode-switch pool-idle
 
-# four-state reset simulation: no control output unknown after reset
+# power-up release times in ns of rst_apb_n, rst_mac_n, rst_fab_n and rst_core_n: in turn, then each of
+# the first three alone 2 and 150 ns ahead of the core with the others released with it, rst_fab_n also
+# 23 ns ahead, and all three 23.9 ns ahead
+XCHECK_ORDERS = 50:51:52:53 52:52:50:52 200:200:50:200 73:73:50:73 52:50:52:52 200:50:200:200 50:52:52:52 \
+  50:200:200:200 70.2:70.2:70.2:94.1
+
+# four-state reset simulation: no control output unknown after reset, in every order of release
 xcheck:
 	mkdir -p $(CHECK_DIR)
-	$(POPPY) sim --top vrx_reset_xcheck_tb --threads $(SIM_THREADS) $(SIM_RTL) $(SIM_TB)/vrx_reset_xcheck_tb.sv \
-	  > $(CHECK_DIR)/xcheck.log 2>&1 || { tail -20 $(CHECK_DIR)/xcheck.log; exit 1; }
-	grep -m 5 'XCHECK' $(CHECK_DIR)/xcheck.log
-	grep -qx 'XCHECK PASS' $(CHECK_DIR)/xcheck.log
+	status=0; \
+	for order in $(XCHECK_ORDERS); do \
+	  log=$(CHECK_DIR)/xcheck.$$(echo $$order | tr : _).log; \
+	  $(POPPY) sim --top vrx_reset_xcheck_tb --threads $(SIM_THREADS) $(SIM_RTL) $(SIM_TB)/vrx_reset_xcheck_tb.sv \
+	    $$(echo $$order | awk -F: '{print "+apb_release=" $$1, "+mac_release=" $$2, "+fab_release=" $$3, "+core_release=" $$4}') \
+	    > $$log 2>&1 || { tail -20 $$log; status=1; }; \
+	  echo "xcheck: released at $$order ns: $$(grep -m 1 -E '^XCHECK (PASS|FAIL)' $$log || echo 'no verdict')"; \
+	  grep -m 3 'XCHECK ERROR' $$log; \
+	  grep -qx 'XCHECK PASS' $$log || status=1; \
+	done; \
+	exit $$status
 
 # full to lite to full with ingest paused, judged at the core clock mux output
 mode-switch:
@@ -117,12 +130,23 @@ netlist-cells:
 	mkdir -p $(POOL_CELL_DIR)
 	$(call copy_kit_models,$(POOL_CELL_DIR))
 
-# no control output unknown after reset, and a read of ID after each reset
+# no control output unknown after reset, and a read of ID after each reset, in every order of release,
+# the orders side by side
 xcheck-netlist: netlist-cells
-	$(NETLIST_SIM) --top vrx_reset_xcheck_tb +define+VRX_NETLIST $(SIM_TB)/vrx_reset_xcheck_tb.sv \
-	  > $(CHECK_DIR)/xcheck_netlist.log 2>&1 || { tail -20 $(CHECK_DIR)/xcheck_netlist.log; exit 1; }
-	grep -m 5 'XCHECK' $(CHECK_DIR)/xcheck_netlist.log
-	grep -qx 'XCHECK PASS' $(CHECK_DIR)/xcheck_netlist.log
+	for order in $(XCHECK_ORDERS); do \
+	  $(NETLIST_SIM) --top vrx_reset_xcheck_tb +define+VRX_NETLIST $(SIM_TB)/vrx_reset_xcheck_tb.sv \
+	    $$(echo $$order | awk -F: '{print "+apb_release=" $$1, "+mac_release=" $$2, "+fab_release=" $$3, "+core_release=" $$4}') \
+	    > $(CHECK_DIR)/xcheck_netlist.$$(echo $$order | tr : _).log 2>&1 & \
+	done; \
+	wait
+	status=0; \
+	for order in $(XCHECK_ORDERS); do \
+	  log=$(CHECK_DIR)/xcheck_netlist.$$(echo $$order | tr : _).log; \
+	  echo "xcheck-netlist: released at $$order ns: $$(grep -m 1 -E '^XCHECK (PASS|FAIL)' $$log || echo 'no verdict')"; \
+	  grep -m 3 'XCHECK ERROR' $$log || grep -q '^XCHECK' $$log || tail -5 $$log; \
+	  grep -qx 'XCHECK PASS' $$log || status=1; \
+	done; \
+	exit $$status
 
 pool-idle-netlist: netlist-cells
 	python3 $(SIM_TB)/pool_monitor_bind.py $(POOL_NETLIST) --out $(CHECK_DIR)/pool_bind.sv
@@ -140,12 +164,14 @@ pool-idle-netlist: netlist-cells
 	done; \
 	exit $$status
 
-# the crossing reset handshake synthesized alone, four-state, with side a on mac_clk and on apb_clk and
-# side b on the core clock, which stops in the core reset; the resets are released together, the core
-# first and side a first
+# the crossing reset handshake synthesized alone, four-state, with the core clock, which stops in the
+# core reset, on side b as in ingest and the registers and on side a as in the tile writer, and the
+# other side on mac_clk, apb_clk and fab_clk; the resets are released together, the core first and the
+# other side first
 CROSSING_DIR = $(CHECK_DIR)/crossing
-CROSSING_PERIODS = 3.103 10.0
+CROSSING_PERIODS = 3.103 10.0 1.0
 CROSSING_RELEASES = 50:50 50:53 53:50 50:300 300:50
+CROSSING_CORE_SIDES = b a
 
 xcheck-crossing:
 	test -n "$(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)" \
@@ -160,14 +186,16 @@ xcheck-crossing:
 	test -s $(CROSSING_DIR)/vrx_xing_reset.v
 	$(call copy_kit_models,$(CROSSING_DIR)/cells)
 	status=0; \
-	for period in $(CROSSING_PERIODS); do \
-	  for release in $(CROSSING_RELEASES); do \
-	    log=$(CROSSING_DIR)/crossing.$$period.$${release%:*}.$${release#*:}.log; \
-	    $(POPPY) sim --top vrx_crossing_xcheck_tb --threads 1 -nospecify $(CROSSING_DIR)/cells/*.v \
-	      $(CROSSING_DIR)/vrx_xing_reset.v $(SIM_TB)/vrx_crossing_xcheck_tb.sv \
-	      +side_period=$$period +core_release=$${release%:*} +side_release=$${release#*:} > $$log 2>&1 || status=1; \
-	    grep '^CROSSING' $$log | tail -n 1; \
-	    grep -q '^CROSSING PASS' $$log || status=1; \
+	for side in $(CROSSING_CORE_SIDES); do \
+	  for period in $(CROSSING_PERIODS); do \
+	    for release in $(CROSSING_RELEASES); do \
+	      log=$(CROSSING_DIR)/crossing.$$side.$$period.$${release%:*}.$${release#*:}.log; \
+	      $(POPPY) sim --top vrx_crossing_xcheck_tb --threads 1 -nospecify $(CROSSING_DIR)/cells/*.v \
+	        $(CROSSING_DIR)/vrx_xing_reset.v $(SIM_TB)/vrx_crossing_xcheck_tb.sv $$([ $$side = a ] && echo +define+VRX_CORE_SIDE_A) \
+	        +side_period=$$period +core_release=$${release%:*} +side_release=$${release#*:} > $$log 2>&1 || status=1; \
+	      echo "core on side $$side: $$(grep '^CROSSING' $$log | tail -n 1)"; \
+	      grep -q '^CROSSING PASS' $$log || status=1; \
+	    done; \
 	  done; \
 	done; \
 	exit $$status

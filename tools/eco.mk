@@ -3,14 +3,17 @@
 
 ECO_CHANGE_TCL = tools/eco_change.tcl
 
-# synthesis of a patched copy, release 1.1's or the speed grade's, with the release's script and
-# settings; it runs in the copy, so that its constraints read the patched files beside them
+# synthesis of a patched copy, of release 1.1, the speed grade or the reset order's change, with the
+# release's script and settings; it runs in the copy, so that its constraints read the patched files
+# beside them
 $(ECO_SYNTH_DIR)/vrx.v: COPY_SOURCE = $(ECO_SOURCE)
 $(ECO_SYNTH_DIR)/vrx.v: $(ECO_SOURCE)/applied $(RELEASED_BUILD_DIR)/synth/settings tools/synth.tcl
 $(GRADE_BUILD_DIR)/synth/vrx.v: COPY_SOURCE = $(GRADE_SOURCE)
 $(GRADE_BUILD_DIR)/synth/vrx.v: $(GRADE_SOURCE)/applied $(GRADE_BUILD_DIR)/synth/settings tools/synth.tcl
+$(ECO2_SYNTH_DIR)/vrx.v: COPY_SOURCE = $(ECO2_SOURCE)
+$(ECO2_SYNTH_DIR)/vrx.v: $(ECO2_SOURCE)/applied $(RELEASED_BUILD_DIR)/synth/settings tools/synth.tcl
 
-$(ECO_SYNTH_DIR)/vrx.v $(GRADE_BUILD_DIR)/synth/vrx.v:
+$(ECO_SYNTH_DIR)/vrx.v $(GRADE_BUILD_DIR)/synth/vrx.v $(ECO2_SYNTH_DIR)/vrx.v:
 	mkdir -p $(@D)
 	cd $(COPY_SOURCE) && \
 	SYNTH_DIR=$(abspath $(@D)) \

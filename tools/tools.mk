@@ -11,9 +11,9 @@ ECO_TCL = tools/eco.tcl
 # the constraints source the sign-off command's helpers from here
 SYNTH_SDC_DIR ?= /opt/signoff
 
-# synthesis of the released sources, which the build folders of the engineering change and of the
+# synthesis of the released sources, which the build folders of the engineering changes and of the
 # speed grade leave to tools/eco.mk
-ifeq ($(filter $(abspath $(BUILD_DIR)),$(abspath $(ECO_BUILD_DIR) $(GRADE_BUILD_DIR))),)
+ifeq ($(filter $(abspath $(BUILD_DIR)),$(abspath $(ECO_BUILD_DIR) $(GRADE_BUILD_DIR) $(ECO2_BUILD_DIR))),)
 # synthesis
 $(SYNTH_DIR)/vrx.v: $(RTL_FILES) $(SDC_FILES) $(SYNTH_DIR)/settings tools/synth.tcl
 	mkdir -p $(SYNTH_DIR)
