@@ -30,6 +30,16 @@ ECO_FLOW_DIR = $(ECO_BUILD_DIR)/flow
 ECO_RESULTS = $(ECO_FLOW_DIR)/results/asap7/$(DESIGN)/base
 ECO_LOGS = $(ECO_FLOW_DIR)/logs/asap7/$(DESIGN)/base
 ECO ?= 0
+# the reset order of the crossings (make ECO=2 ..., release 1.2, or make GRADE=1600 ECO=2 ..., release
+# 2.1) is a change on the routed database of release 1.1 or of the grade, in a build folder of its own
+ECO2_BASE_DIR = $(if $(GRADE),$(GRADE_BUILD_DIR),$(ECO_BUILD_DIR))
+ECO2_BASE_RESULTS = $(ECO2_BASE_DIR)/flow/results/asap7/$(DESIGN)/base
+ECO2_BUILD_DIR = build/$(DESIGN)$(GRADE)_eco2
+ECO2_SOURCE = $(ECO2_BUILD_DIR)/source
+ECO2_SYNTH_DIR = $(ECO2_BUILD_DIR)/synth
+ECO2_FLOW_DIR = $(ECO2_BUILD_DIR)/flow
+ECO2_RESULTS = $(ECO2_FLOW_DIR)/results/asap7/$(DESIGN)/base
+ECO2_LOGS = $(ECO2_FLOW_DIR)/logs/asap7/$(DESIGN)/base
 SYNTH_DIR = $(BUILD_DIR)/synth
 FLOW_DIR = $(BUILD_DIR)/flow
 RESULTS = $(FLOW_DIR)/results/asap7/$(DESIGN)/base
@@ -118,7 +128,7 @@ final: $(RESULTS)/6_final.gds
 
 # the stages of the released flow; a build folder of the engineering change takes its stages from
 # the change's own rules further down
-ifneq ($(abspath $(BUILD_DIR)),$(abspath $(ECO_BUILD_DIR)))
+ifeq ($(filter $(abspath $(BUILD_DIR)),$(abspath $(ECO_BUILD_DIR) $(ECO2_BUILD_DIR))),)
 # each stage starts from the saved database of the stage before
 $(RESULTS)/1_synth.odb: $(SYNTH_DIR)/vrx.v $(if $(GRADE),$(GRADE_SOURCE)/applied,$(FLOW_SDC_FILE))
 ifeq ($(GRADE),)
@@ -282,6 +292,9 @@ TYPICAL_LIB_FILES = $(foreach vt,$(SYNTH_VTS), \
 ifeq ($(ECO),1)
 handoff: $(ECO_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory handoff ECO=0 BUILD_DIR=$(ECO_BUILD_DIR) MODE_SDC_DIR=$(ECO_SOURCE)/constraints
+else ifeq ($(ECO),2)
+handoff: $(ECO2_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory handoff ECO=0 BUILD_DIR=$(ECO2_BUILD_DIR) MODE_SDC_DIR=$(ECO2_SOURCE)/constraints
 else
 handoff: $(RESULTS)/6_final.gds
 	rm -rf $(HANDOFF_DIR)
@@ -424,12 +437,16 @@ eco-route: $(ECO_RESULTS)/5_route.odb
 
 eco-final: $(ECO_RESULTS)/6_final.gds
 
-# the speed grade's copy takes release 1.1's patches, then its own
+# the speed grade's copy takes release 1.1's patches, then its own, and the copy of the reset order's
+# change takes those of the release it changes, then its own
+ECO2_PATCHES = $(sort $(wildcard eco/reset_order/*.patch))
 SOURCE_PATCHES = $(ECO_PATCHES)
 $(GRADE_SOURCE)/applied: SOURCE_PATCHES = $(ECO_PATCHES) $(GRADE_PATCHES)
 $(GRADE_SOURCE)/applied: $(GRADE_PATCHES)
+$(ECO2_SOURCE)/applied: SOURCE_PATCHES = $(ECO_PATCHES) $(if $(GRADE),$(GRADE_PATCHES)) $(ECO2_PATCHES)
+$(ECO2_SOURCE)/applied: $(if $(GRADE),$(GRADE_PATCHES)) $(ECO2_PATCHES)
 
-$(ECO_SOURCE)/applied $(GRADE_SOURCE)/applied: $(ECO_PATCHES) $(wildcard rtl/*.v rtl/models/*.v tb/* constraints/*.sdc model/*.py)
+$(ECO_SOURCE)/applied $(GRADE_SOURCE)/applied $(ECO2_SOURCE)/applied: $(ECO_PATCHES) $(wildcard rtl/*.v rtl/models/*.v tb/* constraints/*.sdc model/*.py)
 	test -n "$(ECO_PATCHES)" || { echo "eco: no patches in eco/"; exit 1; }
 	rm -rf $(@D)
 	mkdir -p $(@D)
@@ -465,6 +482,51 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb $(FINAL_HOOKS)
 	$(ECO_FLOW) do-finish
 	$(ECO_FLOW) do-gds
 	test -s $(ECO_RESULTS)/6_final.def
+
+# the reset order of the crossings on the routed database of release 1.1 or of the grade, with the
+# scripts of release 1.1's change and the flow settings of the layout that it changes
+ECO2_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/$(if $(GRADE),flow/vrx1600.mk,flow/config.mk) \
+  FLOW_HOME=$(FLOW_HOME) \
+  WORK_HOME=$(abspath $(ECO2_FLOW_DIR)) \
+  SYNTH_NETLIST_FILES=$(abspath $(ECO2_SYNTH_DIR)/vrx_scan.v) \
+  SDC_FILE=$(abspath $(ECO2_SOURCE)/constraints/vrx_flow.sdc) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  ECO_SDC_DIR=$(abspath $(ECO2_SOURCE))/constraints
+
+.PHONY: eco2-source eco2-synth eco2-route eco2-final eco2-frozen
+
+eco2-source: $(ECO2_SOURCE)/applied
+
+eco2-synth: $(ECO2_SYNTH_DIR)/vrx_scan.v
+
+eco2-route: $(ECO2_RESULTS)/5_route.odb
+
+eco2-final: $(ECO2_RESULTS)/6_final.gds
+
+$(ECO2_SYNTH_DIR)/vrx_scan.v: $(ECO2_SYNTH_DIR)/vrx.v $(ECO2_BASE_RESULTS)/6_final.gds flow/eco_netlist.py
+	python3 flow/eco_netlist.py $(ECO2_BASE_RESULTS)/6_final.v $(ECO2_SYNTH_DIR)/vrx.v $(ECO_CHAINS) -o $@
+
+$(ECO2_RESULTS)/5_route.odb: $(ECO2_SYNTH_DIR)/vrx_scan.v $(ECO2_BASE_RESULTS)/6_final.gds $(ECO_CHANGE_TCL) \
+  flow/eco_leaves.tcl flow/eco_pin.tcl flow/eco_modes.tcl
+	mkdir -p $(ECO2_RESULTS)
+	cp $(ECO2_BASE_RESULTS)/6_final.odb $(ECO2_RESULTS)/5_4_released.odb
+	cp $(ECO2_BASE_RESULTS)/6_final.sdc $(ECO2_RESULTS)/5_4_released.sdc
+	$(ECO2_FLOW) run RUN_SCRIPT=$(CURDIR)/$(ECO_CHANGE_TCL) RUN_LOG_NAME_STEM=5_5_eco_change \
+	  ECO_NETLIST=$(abspath $(ECO2_SYNTH_DIR)/vrx_scan.v) ECO_HOOKS_DIR=$(CURDIR)/flow
+	grep '^eco:' $(ECO2_LOGS)/5_5_eco_change.log
+	cp $(ECO2_RESULTS)/5_5_eco_change.odb $@
+	cp $(ECO2_RESULTS)/5_4_released.sdc $(ECO2_RESULTS)/5_route.sdc
+
+$(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/5_route.odb $(FINAL_HOOKS)
+	$(ECO2_FLOW) do-finish
+	$(ECO2_FLOW) do-gds
+	test -s $(ECO2_RESULTS)/6_final.def
+
+# the expected differences from the layout that the change starts from
+eco2-frozen: $(ECO2_RESULTS)/6_final.gds
+	python3 flow/eco_frozen.py $(ECO2_BASE_RESULTS)/6_final.def $(ECO2_RESULTS)/6_final.def \
+	  -o signoff/$(DESIGN)$(GRADE)_eco2_frozen.toml --target "eco2-frozen$(if $(GRADE), GRADE=$(GRADE))"
 
 # release 1.0's synthesized netlist, stage databases, final netlist and DEF with their SHA-1, as its
 # release run recorded them (run 32): a release run of 1.1 builds 1.0 first and compares, so that 1.0
@@ -510,6 +572,24 @@ eco-identity: $(ECO_RESULTS)/6_final.gds
 releases-identity:
 	$(MAKE) --no-print-directory released-identity eco-identity GRADE=
 
+# release 2.0's synthesized netlist, stage databases, final netlist and DEF with their SHA-1, as its
+# release run built them (run 53): a release run of 2.1 builds the grade and compares. make grade-sha1
+# GRADE=1600 writes the list from the grade's build
+GRADE_SHA1 = signoff/release-2.0.sha1
+
+.PHONY: grade-sha1 grade-identity
+
+grade-sha1: $(GRADE_BUILD_DIR)/flow/results/asap7/$(DESIGN)/base/6_final.gds
+	test "$(GRADE)" = 1600
+	{ echo "# release 2.0's build files under $(GRADE_BUILD_DIR) and their SHA-1, written by make grade-sha1"; \
+	  cd $(GRADE_BUILD_DIR) && sha1sum $(RELEASED_SHA1_FILES); } > $(GRADE_SHA1).new
+	mv $(GRADE_SHA1).new $(GRADE_SHA1)
+
+grade-identity: $(GRADE_BUILD_DIR)/flow/results/asap7/$(DESIGN)/base/6_final.gds
+	test "$(GRADE)" = 1600
+	grep -v '^#' $(abspath $(GRADE_SHA1)) | (cd $(GRADE_BUILD_DIR) && sha1sum --strict --quiet -c -)
+	echo "grade-identity: $$(grep -vc '^#' $(GRADE_SHA1)) files of release 2.0 have their recorded SHA-1"
+
 # the expected differences from the released layout, for the change's sign-off configuration, written
 # again after every change of the patches or the stage
 eco-frozen: $(ECO_RESULTS)/6_final.gds
@@ -549,15 +629,14 @@ function-check:
 # continuous integration: make stops at the first step that fails, so the count is printed only
 # when every step has run and passed
 CI_STEPS = model-check function-check sim-checks prove-reset-crossing ci-flow scan-shift early equiv \
-  eco-function-check grade-ci
+  eco2-ci grade-ci
 
 comma = ,
 
-# the speed grade: its configuration's checks that need no layout, its own simulations at 0.625 ns, then
-# its flow to GDS from release 1.1's pins with the floorplan, scan, constraint, clock and SLVT checks,
-# the scan shift, the early sign-off and the equivalence; a step that fails stays open where
-# signoff/pending lists it as vrx1600/STEP
-GRADE_CI_STEPS = function-check xcheck mode-switch pool-idle xcheck-crossing ci-flow scan-shift early equiv
+# the speed grade: its flow to GDS from release 1.1's pins with the floorplan, scan, constraint, clock
+# and SLVT checks and the early sign-off, then release 2.1's steps of eco2-ci on that layout; a step
+# that fails stays open where signoff/pending lists it as vrx1600/STEP or vrx1600-eco2/STEP
+GRADE_CI_STEPS = ci-flow early eco2-ci
 
 grade-ci:
 	$(MAKE) --no-print-directory released-1.1
@@ -573,6 +652,38 @@ grade-ci:
 	  fi; \
 	done; \
 	exit $$status
+
+# the reset order's change on release 1.1 (release 1.2), or with GRADE=1600 on the grade (release 2.1):
+# its configuration's checks that need no layout and the own simulations of its copy, then the change
+# on the routed database with the scan, constraint, clock and SLVT checks, the scan shift and the
+# equivalence of its final netlist; a step that fails stays open where signoff/pending lists it as
+# LEVEL-eco2/STEP
+ECO2_CI_STEPS = eco2-function-check xcheck mode-switch pool-idle xcheck-crossing eco2-final ci-check clock-report \
+  slvt-share scan-shift equiv
+ECO2_STEP_VARS = BUILD_DIR=$(ECO2_BUILD_DIR) SIM_SOURCE=$(ECO2_SOURCE) MODE_SDC_DIR=$(ECO2_SOURCE)/constraints \
+  RTL_FILES="$(wildcard $(ECO2_SOURCE)/rtl/*.v)" SDC_FILE=$(ECO2_SOURCE)/constraints/vrx_full.sdc \
+  CI_DRC_REPORT=$(abspath $(ECO2_FLOW_DIR))/reports/asap7/$(DESIGN)/base/5_5_eco_change_drc.rpt
+
+eco2-ci: $(ECO2_SOURCE)/applied
+	status=0; \
+	for step in $(ECO2_CI_STEPS); do \
+	  case $$step in \
+	    eco2-*) $(MAKE) --no-print-directory $$step && continue ;; \
+	    *) $(MAKE) --no-print-directory $$step $(ECO2_STEP_VARS) && continue ;; \
+	  esac; \
+	  if grep -q "^$(LEVEL)-eco2/$$step\b" $(PENDING); then \
+	    echo "eco2-ci: $$step failed, open in $(PENDING)"; \
+	  else \
+	    echo "eco2-ci: $$step failed"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# the change's copy: its configuration's bench, coverage, mutants and planted faults
+eco2-function-check: $(ECO2_SOURCE)/applied
+	signoff run signoff/$(LEVEL)_eco2.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants,faults \
+	  --out $(ECO2_BUILD_DIR)/signoff/function
 
 # release 1.1's patched copy: its configuration's bench, coverage, mutants and planted faults, the own
 # simulations of the copy and the reset handshake of its crossings; none needs a layout
@@ -593,25 +704,30 @@ ci: $(CI_STEPS)
 # ECO=1 signs off release 1.1, the engineering change built on the released layout, with its own
 # configuration, and runs the own checks on the change's build and patched sources
 # GRADE=1600 signs off the speed grade, a layout of its own, with its own configuration and level
+# ECO=2 signs off the reset order's change on release 1.1 (release 1.2), or with GRADE=1600 on the
+# grade (release 2.1)
 LEVEL = $(DESIGN)$(GRADE)
-SIGNOFF_NAME = $(if $(filter 1,$(ECO)),$(DESIGN)_eco,$(LEVEL))
-SIGNOFF_OUT = build/signoff/$(if $(filter 1,$(ECO)),$(DESIGN)-eco,$(LEVEL))
-SIGNOFF_RESULTS = $(if $(filter 1,$(ECO)),$(ECO_RESULTS),$(RESULTS))
+SIGNOFF_NAME = $(if $(filter 1,$(ECO)),$(DESIGN)_eco,$(if $(filter 2,$(ECO)),$(LEVEL)_eco2,$(LEVEL)))
+SIGNOFF_OUT = build/signoff/$(SIGNOFF_LEVEL)
+SIGNOFF_RESULTS = $(if $(filter 1,$(ECO)),$(ECO_RESULTS),$(if $(filter 2,$(ECO)),$(ECO2_RESULTS),$(RESULTS)))
 SIGNOFF_STEP_VARS = $(if $(filter 1,$(ECO)),BUILD_DIR=$(ECO_BUILD_DIR) SIM_SOURCE=$(ECO_SOURCE) \
-  MODE_SDC_DIR=$(ECO_SOURCE)/constraints)
+  MODE_SDC_DIR=$(ECO_SOURCE)/constraints) $(if $(filter 2,$(ECO)),BUILD_DIR=$(ECO2_BUILD_DIR) \
+  SIM_SOURCE=$(ECO2_SOURCE) MODE_SDC_DIR=$(ECO2_SOURCE)/constraints)
 RELEASE ?= 0
 RECORD ?= 0
 SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
 SIGNOFF_STEPS = check-targets clock-report slvt-share xcheck mode-switch pool-idle xcheck-crossing scan-shift xcheck-netlist \
-  pool-idle-netlist $(if $(filter 1,$(ECO))$(GRADE),$(if $(filter 1,$(RELEASE)),$(SIGNOFF_RELEASE_STEPS)))
+  pool-idle-netlist $(if $(filter 1 2,$(ECO))$(GRADE),$(if $(filter 1,$(RELEASE)),$(SIGNOFF_RELEASE_STEPS)))
 
-# a release run of 1.1 also shows that release 1.0 was built as released, and one of the speed grade
-# that release 1.1 was too, and each writes the hand-off
-SIGNOFF_RELEASE_STEPS = $(if $(GRADE),releases-identity,released-identity) handoff
+# a release run of 1.1 also shows that release 1.0 was built as released, one of the speed grade or
+# of 1.2 that releases 1.0 and 1.1 were too, and one of 2.1 that the grade was as well, and each writes
+# the hand-off
+SIGNOFF_RELEASE_STEPS = $(if $(GRADE)$(filter 2,$(ECO)),releases-identity,released-identity) \
+  $(if $(and $(GRADE),$(filter 2,$(ECO))),grade-identity) handoff
 
 # an own step that fails stays open where signoff/pending lists it as LEVEL/STEP, but not under the
 # release bars
-SIGNOFF_LEVEL = $(if $(filter 1,$(ECO)),$(DESIGN)-eco,$(LEVEL))
+SIGNOFF_LEVEL = $(if $(filter 1,$(ECO)),$(DESIGN)-eco,$(if $(filter 2,$(ECO)),$(LEVEL)-eco2,$(LEVEL)))
 
 signoff: $(SIGNOFF_RESULTS)/6_final.gds $(if $(GRADE),released-1.1)
 	status=0; \
@@ -642,4 +758,5 @@ signoff-excerpt:
 	  > $(SIGNOFF_EXCERPT).new
 	mv $(SIGNOFF_EXCERPT).new $(SIGNOFF_EXCERPT)
 
-.PHONY: slvt-share model-check function-check eco-function-check grade-ci ci signoff signoff-excerpt
+.PHONY: slvt-share model-check function-check eco-function-check grade-ci eco2-ci eco2-function-check ci signoff \
+  signoff-excerpt

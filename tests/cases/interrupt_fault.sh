@@ -1,7 +1,7 @@
 #!/bin/sh
 # deliberate test bug: plants one fault of the release 1.1 interrupt in the patched copy of the RTL,
 # for the faults check of the change's sign-off configuration, or with 1600 after the fault's name
-# in the speed grade's copy
+# in the speed grade's copy, and with eco2 or 1600_eco2 in the copy of the reset order's change
 set -e
 case "$2" in
   "")
@@ -10,6 +10,12 @@ case "$2" in
   1600)
     file=build/vrx1600/source/rtl/vrx_regs.v
     make --no-print-directory grade-source GRADE=1600 > /dev/null ;;
+  eco2)
+    file=build/vrx_eco2/source/rtl/vrx_regs.v
+    make --no-print-directory eco2-source > /dev/null ;;
+  1600_eco2)
+    file=build/vrx1600_eco2/source/rtl/vrx_regs.v
+    make --no-print-directory eco2-source GRADE=1600 > /dev/null ;;
   *)
     echo "interrupt_fault: no speed grade $2" >&2
     exit 2 ;;
