@@ -498,15 +498,15 @@ Order and responses
 
 Within one port, rows are written in frame order and in SRD order within a
 frame. The tile writer takes jobs of the two ports in turn, and the order of
-writes between ports is not defined. Bursts are issued in order, and their
-W beats follow in the same order. The first W beat of a burst is offered no
-earlier than the cycle after the AW handshake of that burst. The AW of the
-next burst may go out while W beats of the current burst are still to come,
-but at most one burst has its AW issued and none of its W beats. The master
-has no read channels and does not wait for write responses. A response
-with ``bresp`` other than 0 increments ``AXI_ERRORS``, and nothing is
-retried. ``ROWS_WRITTEN`` counts each row that writes at least one byte,
-when its last beat is passed to the fab domain.
+writes between ports is not defined. Bursts are issued in order, and their W
+beats follow in the same order. The first W beat of a burst is offered no
+earlier than the cycle after the AW handshake of that burst. The AW of the next
+burst may go out while W beats of the current burst are still to come, but at
+most one burst has its AW handshake done and none of its W beats offered
+(``axi_wvalid`` high). The master has no read channels and does not wait for
+write responses. A response with ``bresp`` other than 0 increments
+``AXI_ERRORS``, and nothing is retried. ``ROWS_WRITTEN`` counts each row that
+writes at least one byte, when its last beat is passed to the fab domain.
 
 Latency
 -------
@@ -517,7 +517,8 @@ that carries the last byte that the frame writes, which is the last byte of
 its last written row. At the loads in the table, with every clock at its
 nominal frequency and ``axi_awready`` and ``axi_wready`` held at 1, every
 accepted frame that writes at least one byte must meet the bound of its mode.
-At line rate a frame of *L* bytes takes ``(L + 20) * 8 / 100`` ns of its port.
+At line rate a frame of *L* bytes, counted with the 4-byte FCS that the MAC
+removes, takes ``(L + 20) * 8 / 100`` ns of its port.
 
 .. list-table::
    :header-rows: 1
@@ -530,15 +531,15 @@ At line rate a frame of *L* bytes takes ``(L + 20) * 8 / 100`` ns of its port.
    * - full
      - Both ports at line rate. Each port sends 88 frames: 72 ST 2110-20
        frames of six flows with one to three rows and 5 to 400 bytes of
-       payload, 16 of them the smallest frame with one row of 5 bytes, and
-       16 frames of 64 bytes that are dropped.
+       payload a frame, 16 of them the smallest frame with one row of 5
+       bytes, and 16 frames of 64 bytes that are dropped.
      - 70 ns
      - 53.5 ns (rx0), 51.7 ns (rx1)
    * - lite
      - Port 0 at line rate and port 1 disabled. Port 0 sends 24 frames: 22
        ST 2110-20 frames of four flows with one to three rows and 5 to 300
-       bytes of payload, 4 of them the smallest frame, and 2 frames of 64
-       bytes that are dropped.
+       bytes of payload a frame, 4 of them the smallest frame, and 2 frames
+       of 64 bytes that are dropped.
      - 95 ns
      - 73.0 ns (rx0)
 
@@ -686,7 +687,8 @@ than 0 counts as not listed. A read of an address not listed, of an undefined
 bit or of a write-only register returns 0. A write to an address not listed
 or to a read-only register is ignored, and so are the undefined bits of a
 write. ``TABLE_CMD`` with both bits set writes the bucket and does not read
-it, and ``FLOW_CMD`` with op 0 or 3 does nothing.
+it. ``TABLE_CMD`` with neither bit set does nothing, as ``FLOW_CMD`` with op
+0 or 3 does.
 
 .. list-table:: ``STATUS`` fields
    :header-rows: 1
@@ -718,13 +720,13 @@ it, and ``FLOW_CMD`` with op 0 or 3 does nothing.
      - the ``core_clk_sel`` pin through a two-flop synchronizer on the core
        clock
 
-A port enable that is cleared takes effect at the next frame
-boundary. The frame in progress is taken whole, and later frames are held
-off by ``rx*_tready`` low, not dropped. A read of ``STATUS`` that starts after
-``core_clk_sel`` has changed returns the new value, and a read that returns
-it completes after the core clock has switched, because the switch ends
-within 3.5 ns and the response of the read takes at least one ``apb_clk``
-period to cross.
+A port enable that is cleared takes effect at the next frame boundary. No frame
+begins after ``PREADY`` of the write that clears the enable. The frame in
+progress is taken whole, and later frames are held off by ``rx*_tready`` low,
+not dropped. A read of ``STATUS`` that starts after ``core_clk_sel`` has
+changed returns the new value, and a read that returns it completes after the
+core clock has switched, because the switch ends within 3.5 ns and the response
+of the read takes at least one ``apb_clk`` period to cross.
 
 Concurrent requests
 ===================
@@ -752,11 +754,11 @@ Concurrent requests
    * - Two frames of one flow in consecutive operations
      - The second sees the update of the first.
    * - Frames of one flow on both ports
-     - The context engine updates the flow once for each frame, in the order
-       in which the lookup takes their header records, and each frame sees
-       the update of the one before. The sequence and position checks judge
-       the frames in that order, whichever port they came from. Their rows
-       reach the frame store in an order between ports that is free.
+     - The context engine updates the flow once for each frame, in an order
+       that keeps the frame order of each port and is otherwise free, and each
+       frame sees the update of the one before. The sequence and position
+       checks judge the frames in that order, whichever port they came from.
+       Their rows reach the frame store in an order between ports that is free.
    * - Context read command and frames
      - ``CTX0`` to ``CTX7`` hold the four words between two operations and
        are loaded together when the command completes. A read of them while
@@ -786,8 +788,9 @@ Concurrent requests
        ``rx*_tready`` falls. Nothing is dropped, and ingest resumes as the
        tile writer frees pages.
    * - A slow frame store (``axi_awready`` or ``axi_wready`` low)
-     - The tile FIFO, the jobs and the pool fill, and ingest back-pressures
-       as for an exhausted pool. Nothing is dropped.
+     - The tile FIFO and the jobs fill, and so does the pool when the
+       waiting rows are long. Ingest then back-pressures. ``POOL_STALLS``
+       counts only once the pool is exhausted. Nothing is dropped.
    * - Writes of two rows to overlapping bytes
      - The block does not detect the overlap. Within one port the later row
        is issued later, and a frame store that keeps the order of writes of
@@ -870,21 +873,32 @@ one registered stage in each unit.
    * - ``rst_core_n``
      - 10 ns
      - All core state is cleared: registers, counters, the flow table and
-       contexts (cleared again by hardware), and the pool. Frames in flight
-       are dropped uncounted. Once the crossings run again, the mac side
-       takes and discards the rest of a frame in progress and then holds
-       ``rx*_tready`` low, because both port enables are 0. The AXI4 master
-       completes each burst whose AW was issued, sending the beats not yet
-       sent with ``wstrb`` 0, and then discards the rest of the tile FIFO.
-       An APB access in progress ends with ``PSLVERR`` 1 once the crossing
-       runs again. A write in that access may or may not have taken effect,
-       and a read returns 0.
+       contexts (cleared again by hardware), and the pool. After the third
+       ``mac_clk`` edge that follows the fall of ``rst_core_n`` (the fourth
+       where its synchronizer resolves late), the ports take no beat until
+       the crossings run again, and a frame begun before then is in
+       flight. Frames in flight are dropped uncounted. Once the crossings
+       run again, the mac side takes and discards the rest of a frame in
+       progress and then holds ``rx*_tready`` low, because both port
+       enables are 0. The AXI4 master completes each burst whose AW was
+       issued, sending the beats not yet sent with ``wstrb`` 0, and then
+       discards the rest of the tile FIFO. The APB crossing holds from the
+       third ``apb_clk`` edge after the fall (the fourth where its
+       synchronizer resolves late). An APB access that the slave takes
+       before then and whose ``PREADY`` rises before then completes
+       normally, a read with the value read before the reset. Any other
+       access taken before then is in progress and ends with ``PSLVERR`` 1
+       once the crossing runs again. A write in it may or may not have
+       taken effect, and a read returns 0.
    * - ``rst_mac_n``
      - 4 ``mac_clk`` cycles
      - Frames in flight on both ports are cut. Beats still in an ingest FIFO
-       are discarded uncounted. A frame that a parser has begun ends there
-       and is judged and counted on the bytes it received, as a length drop
-       when bytes are missing.
+       are discarded uncounted. These can be whole frames whose last beat was
+       taken before the reset. Which ones is not defined, and while
+       ``rx*_tready`` holds a port back they include frames that ended long
+       before the reset. A frame that a parser has begun ends there and is
+       judged and counted on the bytes it received, as a length drop when bytes
+       are missing.
    * - ``rst_fab_n``
      - 4 ``fab_clk`` cycles
      - The AXI4 master abandons its bursts, and writes not yet sent are

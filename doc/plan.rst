@@ -1482,6 +1482,8 @@ and routed anew. It has release 1.1's function and release 1.1's outline,
 pins, ports, clocks, modes and resets, so that it takes release 1.1's place
 on the chip. ``lite`` runs at the SerDes clock as before, and ``mac_clk``,
 ``fab_clk``, ``apb_clk``, ``scan_clk`` and every port budget are unchanged.
+The frame latency bounds of the interface specification, section Latency,
+hold for the grade.
 Releases 1.0 and 1.1 stay as released and still rebuild bit for bit.
 
 .. list-table:: What the grade changes
