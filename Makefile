@@ -572,9 +572,9 @@ eco-identity: $(ECO_RESULTS)/6_final.gds
 releases-identity:
 	$(MAKE) --no-print-directory released-identity eco-identity GRADE=
 
-# release 2.0's synthesized netlist, stage databases, final netlist and DEF with their SHA-1, as its
-# release run built them (run 53): a release run of 2.1 builds the grade and compares. make grade-sha1
-# GRADE=1600 writes the list from the grade's build
+# release 2.0's synthesized netlist, stage databases, final netlist and DEF with their SHA-1, from a
+# build whose final and routed databases, final netlist and DEF have the SHA-1 of its release run (run
+# 53): a release run of 2.1 builds the grade and compares. make grade-sha1 GRADE=1600 writes the list
 GRADE_SHA1 = signoff/release-2.0.sha1
 
 .PHONY: grade-sha1 grade-identity

@@ -12,6 +12,8 @@ RESET_CROSSING_DIR = $(abspath $(FORMAL_DIR)/reset_crossing)
 RESET_CROSSING_SOURCES = formal/reset_crossing
 RESET_CROSSING_EXPECTED = prove=PASS prove_late=PASS short=FAIL observable=FAIL
 RESET_CROSSING_SECONDS ?= 600
+# the handshake's rtl: the project's, or that of a patched copy
+RESET_CROSSING_RTL ?= rtl
 
 prove-reset-crossing:
 	for tool in yosys yosys-abc yosys-smtbmc yosys-witness yices-smt2 sby timeout; do \
@@ -21,9 +23,9 @@ prove-reset-crossing:
 	mkdir -p $(RESET_CROSSING_DIR)/rtl $(RESET_CROSSING_DIR)/late
 
 	yosys -q -l $(RESET_CROSSING_DIR)/rtl/mutants.log -c $(RESET_CROSSING_SOURCES)/mutants.tcl -- \
-	  $(RESET_CROSSING_DIR)/rtl rtl/vrx_sync.v rtl/vrx_xing_reset.v
+	  $(RESET_CROSSING_DIR)/rtl $(RESET_CROSSING_RTL)/vrx_sync.v $(RESET_CROSSING_RTL)/vrx_xing_reset.v
 	yosys -q -l $(RESET_CROSSING_DIR)/late/mutants.log -c $(RESET_CROSSING_SOURCES)/mutants.tcl -- \
-	  $(RESET_CROSSING_DIR)/late $(RESET_CROSSING_SOURCES)/sync_late.v rtl/vrx_xing_reset.v
+	  $(RESET_CROSSING_DIR)/late $(RESET_CROSSING_SOURCES)/sync_late.v $(RESET_CROSSING_RTL)/vrx_xing_reset.v
 	for mutation in $(addprefix $(RESET_CROSSING_DIR)/,rtl/mutant rtl/observable late/mutant late/observable); do \
 	  test -s $$mutation.il || { echo "prove-reset-crossing: no $$mutation.il"; exit 1; }; \
 	  test "$$(wc -l < $$mutation.mutation)" = 1 && grep -q '^mutate -mode inv .* -port A -portbit 0 ' $$mutation.mutation \
