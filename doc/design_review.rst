@@ -325,6 +325,60 @@ the same layout bit for bit and passed the same checks and runs.
      - the four-state reset simulation with ``irq`` and the ``interrupt``
        run (resets), in run 34
 
+Reset order of the crossings
+============================
+
+Two faults of the reset order at the clock crossings were found after
+release 1.1 and the speed grade had been laid out, by four-state and
+timed simulations of resets that fall and end around a crossing's
+handshake. Findings K1 and K2 are these faults, and K3 comes from a reading
+of every register that one domain takes from another on a handshake, for the
+same order. The fixes are part of releases 1.2 and 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - A read of ``ID`` whose acknowledge is crossing back when
+       ``rst_core_n`` falls 21 ns after the ``PENABLE`` edge ends with
+       ``PREADY``, ``PSLVERR`` 0 and ``PRDATA`` 0. The core reset clears
+       ``response_data`` about 13 ns after the fall, once the core clock
+       runs again, and the APB side takes it on the acknowledge before its
+       hold has crossed two ``apb_clk`` flops.
+     - serious
+     - No reset clears ``response_data``, which is written only with the
+       acknowledge.
+     - the read of ``ID`` across a core reset in ``reset_min`` (9 of 16
+       points fail before the fix)
+   * - K2
+     - With ``rst_fab_n`` released 2 ns or more before ``rst_core_n``, the
+       tile writer's crossing stays unknown in four states, and the AXI4
+       outputs with it. Side B in ``B_STOP`` takes side A's request, which
+       is unknown while the stopped core clock holds side A's reset.
+     - serious
+     - Side B takes the request in ``B_STOP`` only while side A is out of
+       reset, as it already did in the cleared state.
+     - the four-state reset simulation of the routed netlist in nine
+       release orders (four fail on release 1.1), and the crossing
+       handshake with the core on side A (four of 30 fail)
+   * - K3
+     - A register that one domain clears in its own reset and another
+       domain takes on a handshake could reach the other side before the
+       hold, as in K1.
+     - moderate
+     - None besides K1. The request registers clear two ``apb_clk``
+       cycles after the APB reset's root, which the core sees in two core
+       cycles, and the FIFO pointers and the error count clear at least one
+       partner cycle after the partner's hold.
+     - a reading of the RTL only, and the reset runs of the bench, each
+       reset alone and together in traffic
+
 Speed grade 1600
 ================
 

@@ -710,6 +710,56 @@ at a fixed phase after the ``apb_clk`` edge that launched it and no
 without its reset, since the level is computed again from cleared registers
 before the hold ends. Both are listed as weaknesses.
 
+Reset order checks
+==================
+
+Releases 1.2 and 2.1 change the reset order at two crossings, as a change on
+the routed databases of release 1.1 and of the speed grade. The register
+response keeps its value through a core reset, and side B of the crossing
+reset handshake takes side A's request only while side A is out of reset.
+Both are checked on the copy of the sources that the patches in
+``eco/reset_order/`` change, and on the change's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Check
+     - Judges
+   * - read of ``ID`` across a core reset, in ``reset_min``
+     - 16 reads, each with ``rst_core_n`` falling 16.137 to 31.137 ns
+       after the ``apb_clk`` edge that drives ``PENABLE``, 1 ns apart; a
+       read that ends OKAY must return 0x56525801, and one that ends with
+       ``PSLVERR`` must return 0
+   * - four-state reset simulation, RTL and routed netlist
+     - nine orders of release at power-up: in turn, each of ``rst_fab_n``,
+       ``rst_mac_n`` and ``rst_apb_n`` alone 2 and 150 ns ahead of
+       ``rst_core_n``, ``rst_fab_n`` also 23 ns ahead, and all three
+       23.9 ns ahead
+   * - the crossing handshake alone, four states
+     - the core on side B, as in ingest and the registers, and on side A,
+       as in the tile writer, with the other side on ``mac_clk``,
+       ``apb_clk`` and ``fab_clk`` and five orders of release: 30 runs
+   * - the proof for mutant 9
+     - the change's handshake (``RESET_CROSSING_RTL``)
+   * - faults of the change's sign-off configurations
+     - the response cleared by the core reset (the bench), and side B
+       taking the request in ``B_STOP`` while side A is in reset (the
+       crossing handshake)
+
+On release 1.1's RTL the read of ``ID`` ends OKAY with 0x00000000 at 9 of
+the 16 points (the reset falling 20 to 28 ns after the edge). With the
+change it ends with ``PSLVERR`` 1 at the first four points and returns
+0x56525801 at the others, at 0.678 and at 0.625 ns. Release 1.1's routed
+netlist stays unknown in four of the nine orders, each with ``rst_fab_n``
+ahead (00xxx100 at 2 ms), and release 1.2's passes all nine. The crossing
+handshake fails 4 of 30 runs on release 1.1's RTL, all with the core on
+side A, and 12 on release 1.0's, and passes all on the change's.
+``make ci`` runs release 1.2's and 2.1's checks that need no layout, the
+change on each routed database and the checks of its layout (``make
+eco2-ci`` and ``make eco2-ci GRADE=1600``), in place of those of release
+1.1's copy and of the grade's release 2.0.
+
 Speed grade 1600 checks
 =======================
 

@@ -31,6 +31,22 @@ vrx-eco,setup_slack_ns,0.019329
 vrx-eco,synth_cells,67086
 vrx-eco,timed_endpoints,118833
 vrx-eco,wire_length_um,1.44966e+06
+vrx-eco2,bench_header_cycles,4
+vrx-eco2,bench_line_rate_pct,100
+vrx-eco2,cell_area_um2,14244.4
+vrx-eco2,core_area_um2,64662
+vrx-eco2,die_area_um2,66148
+vrx-eco2,excepted_endpoints,2514
+vrx-eco2,exceptions,34
+vrx-eco2,hold_slack_ns,0.009753
+vrx-eco2,max_delays_ns,0.678
+vrx-eco2,multicycles,0
+vrx-eco2,period_ns,0.678
+vrx-eco2,power_mw,319.602
+vrx-eco2,setup_slack_ns,0.019292
+vrx-eco2,synth_cells,67116
+vrx-eco2,timed_endpoints,118833
+vrx-eco2,wire_length_um,1.44974e+06
 vrx1600,cell_area_um2,14401.3
 vrx1600,core_area_um2,64662
 vrx1600,die_area_um2,66148
