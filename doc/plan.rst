@@ -1473,6 +1473,36 @@ ports ``apb_p*``, and 5.0 ns out on ``scan_clk`` in shift like the other
 data ports. ``interrupt_level`` is listed as a crossing into its
 synchronizer.
 
+Reset order of the crossings
+============================
+
+Releases 1.2 and 2.1 change the reset order at two crossings, as an
+engineering change on the routed databases of release 1.1 and of the speed
+grade, with the scripts, stage and sign-off rules of release 1.1's change.
+
+The register response, ``response_data``, leaves the core reset. The APB
+side takes it on the synchronized acknowledge and sees a core reset only
+through two ``apb_clk`` flops, while the core reset acts once the core clock
+runs again, about 13 ns after ``rst_core_n`` falls. The response is written
+only in the core cycle that toggles the acknowledge, so a read that the APB
+side answers before its hold returns the value read, and one that it
+answers later ends with ``PSLVERR``. The request registers need no such
+change, because they clear two ``apb_clk`` cycles after the APB reset's
+root, which the core side sees in two core cycles. The FIFO pointers and
+the error count clear at least one partner cycle after the partner holds.
+
+In the crossing reset handshake, B in STOP takes ``a_req`` only once the
+root reset of A has been seen released for one cycle more, as it already
+did in CLEARED. In the tile writer A is the core, whose request has no
+value until the core clock has run A's reset, and a fabric reset that ends
+first would otherwise take B's state from that request.
+
+The netlist update brings the changed cones alone: in release 1.2, 16
+cells and 48 nets with other pins, in release 2.1, 13 cells and 36 nets,
+with no register added, resized or moved (run 54). The ``[frozen]`` table
+of each starts from the final DEF of the layout that it changes, and its
+exceptions are the removed cells (``make eco2-frozen``).
+
 Speed grade 1600
 ================
 

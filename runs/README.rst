@@ -74,6 +74,9 @@ Run   Stage reached          Setup WNS Setup TNS Hold WNS Overflow  DRC   Area (
 51    grade 1600, final      7.5       0         11.2     1,848     0     44,896      ``46-grade-read-pointer-clock.rst``
 52    sign-off of grade 1600 8.0       0         10.3     n/a       0     44,896      ``52-grade-signoff.rst``
 53    release run of 2.0     8.0       0         10.3     n/a       0     44,896      ``53-release-2.0.rst``
+54    change of release 1.2  5.7       0         9.8      n/a       0     not kept    ``54-reset-order-change.rst``
+54    change of release 2.1  7.5       0         11.2     n/a       0     not kept    ``54-reset-order-change.rst``
+55    sign-off of 1.2        19.3      0         9.8      n/a       0     not kept    ``55-release-1.2-signoff.rst``
 ===== ====================== ========= ========= ======== ========= ===== =========== =============================
 
 Run 00 is the trial clock tree that the flow had before timing repair; its
@@ -99,7 +102,10 @@ bit, and differ in the change stage alone, and run 44 in its clock tree
 setup. Runs 47 and 48 kept their logs alone. Run 52 ran the grade's
 sign-off on run 51's layout, and run 53, its release run, rebuilt releases
 1.0 and 1.1 and run 51's layout bit for bit from a clean checkout; the
-grade is not signed off.
+grade is not signed off. Run 54 built the reset order's change on the
+routed databases of release 1.1 (release 1.2) and of the grade (release
+2.1), whose figures are the change stage's, and run 55 signed off release
+1.2 with the sign-off command's own figures.
 
 Run 22's clock figures, from ``make clock-report``
 on the final database with extracted parasitics, are:
