@@ -670,11 +670,12 @@ so in release 1.1's bench the ``interrupt`` run takes the place of
 ``mode_switch``, which the own mode-switch simulation runs on the same
 patched copy with its pulse monitor. The copy's vector generator leaves
 0x00C and 0x034 out of the addresses that ``random`` reads as unlisted,
-and the patched testbench reads the vectors that it writes. ``make ci``
-runs the checks of the patched copy that need no layout (``make
-eco-function-check``): the configuration's design, bench, coverage, mutant
-and fault checks, the own reset, mode-switch and idle pool simulations and
-the crossing reset handshake, about 10 minutes on 4 threads.
+and the patched testbench reads the vectors that it writes. ``make
+eco-function-check`` runs the checks of the patched copy that need no
+layout: the configuration's design, bench, coverage, mutant and fault
+checks, the own reset, mode-switch and idle pool simulations and the
+crossing reset handshake, about 10 minutes on 4 threads. ``make ci`` runs
+release 1.2's instead (see Reset order checks).
 
 .. list-table::
    :header-rows: 1
@@ -802,10 +803,11 @@ power workload runs at 0.624 ns, 0.16% faster than the constraints' clock.
        cell than its gate (through buffers alone), which the check cannot
        pair (run 43); from run 45 on none does
 
-``make ci`` runs the grade's checks that need no layout and its flow to GDS
-with the floorplan, scan, constraint, clock and SLVT checks, the scan shift,
-the early checks and the equivalence (``make grade-ci``). A step that fails
-there stands open only where ``signoff/pending`` lists it.
+``make ci`` runs the grade's flow to GDS with the floorplan, scan,
+constraint, clock and SLVT checks and the early checks, and then release
+2.1's checks that need no layout, its change and the checks of its layout
+(``make grade-ci``). A step that fails there stands open only where
+``signoff/pending`` lists it.
 
 Running
 =======
