@@ -61,3 +61,17 @@ vrx1600,setup_slack_ns,0.008008
 vrx1600,synth_cells,67960
 vrx1600,timed_endpoints,119352
 vrx1600,wire_length_um,1.49968e+06
+vrx1600-eco2,cell_area_um2,14401.9
+vrx1600-eco2,core_area_um2,64662
+vrx1600-eco2,die_area_um2,66148
+vrx1600-eco2,excepted_endpoints,2514
+vrx1600-eco2,exceptions,34
+vrx1600-eco2,hold_slack_ns,0.010295
+vrx1600-eco2,max_delays_ns,0.625
+vrx1600-eco2,multicycles,0
+vrx1600-eco2,period_ns,0.625
+vrx1600-eco2,power_mw,343.718
+vrx1600-eco2,setup_slack_ns,0.007974
+vrx1600-eco2,synth_cells,66824
+vrx1600-eco2,timed_endpoints,119352
+vrx1600-eco2,wire_length_um,1.49971e+06
