@@ -81,9 +81,10 @@ MACRO_LIB_FILES = $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128
 # flops without a scan twin, latches, and registers other than lvt
 SYNTH_DONT_USE = DFFHQx4* DFFLQ* DHL* DLL* DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL
 
-# a setting that changes the netlist without changing a file
-$(SYNTH_DIR)/settings: FORCE
-	mkdir -p $(SYNTH_DIR)
+# a setting that changes the netlist without changing a file; the copies of releases 1.2 and 2.1
+# synthesize with release 1.0's, which a build of the grade alone has not yet written
+$(sort $(SYNTH_DIR)/settings build/$(DESIGN)/synth/settings): FORCE
+	mkdir -p $(@D)
 	echo "LANES=$(LANES)" | cmp -s - $@ || echo "LANES=$(LANES)" > $@
 
 include tools/tools.mk
