@@ -79,6 +79,7 @@ Run   Stage reached          Setup WNS Setup TNS Hold WNS Overflow  DRC   Area (
 55    sign-off of 1.2        19.3      0         9.8      n/a       0     not kept    ``55-release-1.2-signoff.rst``
 56    release run of 1.2     19.3      0         9.8      n/a       0     not kept    ``56-release-1.2.rst``
 57    sign-off of 2.1        8.0       0         10.3     n/a       0     not kept    ``57-release-2.1-signoff.rst``
+58    release run of 2.1     8.0       0         10.3     n/a       0     not kept    ``58-release-2.1.rst``
 ===== ====================== ========= ========= ======== ========= ===== =========== =============================
 
 Run 00 is the trial clock tree that the flow had before timing repair; its
@@ -109,8 +110,9 @@ routed databases of release 1.1 (release 1.2) and of the grade (release
 2.1), whose figures are the change stage's, run 55 signed off release 1.2
 with the sign-off command's own figures, and run 56, its release run,
 rebuilt releases 1.0, 1.1 and 1.2 bit for bit from a clean checkout. Run
-57 ran release 2.1's sign-off with the sign-off command's own figures; like
-the grade's, it is not signed off.
+57 ran release 2.1's sign-off with the sign-off command's own figures, and
+run 58, its release run, rebuilt releases 1.0, 1.1, 2.0 and 2.1 bit for bit
+from a clean checkout; like release 2.0, release 2.1 is not signed off.
 
 Run 22's clock figures, from ``make clock-report``
 on the final database with extracted parasitics, are:
